@@ -1,0 +1,65 @@
+module hte_sram_sp512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // functional port
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata,
+
+  // memory BIST
+  input  logic        bist_en,
+  input  logic        bist_sel,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_wdata,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic bist_men;
+  logic compare;
+
+  assign bist_men = bist_en & bist_sel;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  ({64{bist_wdata}}),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // collar: compare the word read in the previous cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      compare <= bist_men & bist_ren;
+      if (bist_clear)
+        bist_fail <= 1'b0;
+      else if (compare && (rdata != {64{bist_expect}}))
+        bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
