@@ -1,0 +1,160 @@
+module hte_mbist
+  import hte_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             request,
+  output logic             ack,
+  output logic             running,
+  output logic             done,
+  output logic [SRAMS-1:0] fail,
+
+  output logic             bist_en,
+  output logic [SRAMS-1:0] bist_sel,
+  output logic             bist_wen,
+  output logic             bist_ren,
+  output logic [8:0]       bist_addr,
+  output logic             bist_wdata,
+  output logic             bist_expect,
+  output logic             bist_clear,
+  input  logic [SRAMS-1:0] bist_fail
+);
+
+  localparam int DRAIN_CYCLES = 4;
+
+  logic       request_sync;
+  logic       request_previous;
+  logic       start;
+  logic [3:0] sram;
+  logic [2:0] element;
+  logic       second_op;
+  logic [8:0] address;
+  logic [8:0] last_address;
+  logic       last_sram;
+  logic       descending;
+  logic       op_read;
+  logic       op_value;
+  logic       element_two_ops;
+  logic       at_end;
+  logic [2:0] drain;
+  logic       draining;
+
+  // request from the TAP
+  hte_sync u_sync_request (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      request_previous <= 1'b0;
+    else
+      request_previous <= request_sync;
+  end
+
+  assign ack = request_sync;
+  assign start = request_sync & ~request_previous & ~running;
+
+  // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  always_comb begin
+    element_two_ops = (element >= 3'd1) && (element <= 3'd4);
+    descending = (element == 3'd3) || (element == 3'd4);
+    op_read = (element != 3'd0) && !second_op;
+    case (element)
+      3'd0:    op_value = 1'b0;
+      3'd1:    op_value = second_op;
+      3'd2:    op_value = ~second_op;
+      3'd3:    op_value = second_op;
+      3'd4:    op_value = ~second_op;
+      default: op_value = 1'b0;
+    endcase
+  end
+
+  // 512-word macros come first, then the 256-word ones
+  assign last_address = (sram < 4'(SRAM_MELVLC_LOW)) ? 9'd511 : 9'd255;
+  assign last_sram = (sram == 4'(SRAMS - 1));
+  assign at_end = descending ? (address == 9'd0) : (address == last_address);
+
+  // sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      done <= 1'b0;
+      draining <= 1'b0;
+      drain <= 3'd0;
+      sram <= 4'd0;
+      element <= 3'd0;
+      second_op <= 1'b0;
+      address <= 9'd0;
+    end else if (start) begin
+      running <= 1'b1;
+      done <= 1'b0;
+      sram <= 4'd0;
+      element <= 3'd0;
+      second_op <= 1'b0;
+      address <= 9'd0;
+    end else if (draining) begin
+      drain <= drain + 3'd1;
+      if (drain == 3'(DRAIN_CYCLES - 1)) begin
+        draining <= 1'b0;
+        running <= 1'b0;
+        done <= 1'b1;
+      end
+    end else if (running) begin
+      if (element_two_ops && !second_op) begin
+        second_op <= 1'b1;
+      end else begin
+        second_op <= 1'b0;
+        if (!at_end) begin
+          address <= descending ? address - 9'd1 : address + 9'd1;
+        end else if (element != 3'd5) begin
+          element <= element + 3'd1;
+          address <= (element == 3'd2 || element == 3'd3) ? last_address : 9'd0;
+        end else if (!last_sram) begin
+          element <= 3'd0;
+          address <= 9'd0;
+          sram <= sram + 4'd1;
+        end else begin
+          draining <= 1'b1;
+          drain <= 3'd0;
+        end
+      end
+    end
+  end
+
+  // bus registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_sel <= '0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+      bist_addr <= 9'd0;
+      bist_wdata <= 1'b0;
+      bist_expect <= 1'b0;
+      bist_clear <= 1'b0;
+    end else begin
+      bist_clear <= start;
+      bist_en <= running;
+      bist_sel <= '0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+      if (running && !draining) begin
+        bist_sel[sram] <= 1'b1;
+        bist_wen <= ~op_read;
+        bist_ren <= op_read;
+      end
+      bist_addr <= address;
+      bist_wdata <= op_value;
+
+      // the collar compares one cycle after the read
+      bist_expect <= bist_wdata;
+    end
+  end
+
+  assign fail = bist_fail;
+
+endmodule

@@ -1,0 +1,9 @@
+module hte_pad_iovdd;
+
+  // supply pins are joined by the pad ring, not in the netlist
+  /* verilator lint_off PINMISSING */
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+  /* verilator lint_on PINMISSING */
+
+endmodule
