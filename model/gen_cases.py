@@ -44,8 +44,8 @@ def budget_for(samples: np.ndarray, base_plane: int, winner: int) -> int:
 
 def workload() -> list[Block]:
     blocks = []
-    for seed, scale, base_plane, winner in ((101, 60, 2, 0), (102, 20, 0, 1), (103, 200, 4, 2),
-                                            (104, 200, 2, 3), (105, 60, 3, 1), (106, 600, 5, 0)):
+    for seed, scale, base_plane, winner in ((101, 60, 2, 0), (102, 20, 0, 1), (103, 200, 4, 0),
+                                            (104, 200, 2, 1), (105, 60, 3, 1), (106, 600, 5, 0)):
         samples = wavelet_block(seed, 64, 64, scale)
         blocks.append(Block(samples, base_plane, budget_for(samples, base_plane, winner)))
     return blocks
@@ -76,8 +76,8 @@ def budgets() -> list[Block]:
         Block(wavelet_block(301, 64, 64, 60), 0, 0),
         Block(one_per_quad_block(64, 64, 24, 2), 2, 3000 // 4 - 1),
         Block(heavy_mel_vlc_block(), 0, LARGEST_BUDGET),
-        Block(uniform_block(302, 64, 64), 6, LARGEST_BUDGET),
-        Block(uniform_block(303, 64, 64), 7, LARGEST_BUDGET),
+        Block(uniform_block(302, 64, 64), 8, LARGEST_BUDGET),
+        Block(uniform_block(303, 64, 64), 9, LARGEST_BUDGET),
         Block(uniform_block(304, 64, 64), 8, LARGEST_BUDGET),
     ]
 

@@ -7,7 +7,7 @@ import numpy as np
 
 from model.cleanup import encode_block
 
-LANES = 2
+LANES = 1
 CANDIDATES = 2 * LANES
 MAX_SEGMENT = 4094
 MAX_MEL_VLC = 2048

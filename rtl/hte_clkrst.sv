@@ -53,14 +53,14 @@ module hte_clkrst
       phase_reg <= 2'd0;
   end
 
-  // lane groups, odd lanes on group 1
+  // lane groups
   // The row stores are tested through their lane clocks, so MBIST keeps both lane groups running.
   always_comb begin
     lane_group_en = 2'b00;
-    for (int lane = 0; lane < LANES; lane++)
-      lane_group_en[lane % 2] = lane_group_en[lane % 2] | lane_clk_en[lane];
-    if (LANES == 1)
-      lane_group_en[1] = lane_clk_en[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_group_en[lane_front_group(lane)] = lane_group_en[lane_front_group(lane)] | lane_clk_en[lane];
+      lane_group_en[lane_streams_group(lane)] = lane_group_en[lane_streams_group(lane)] | lane_clk_en[lane];
+    end
   end
 
   // group enables by mode

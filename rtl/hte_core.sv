@@ -53,6 +53,7 @@ module hte_core
   logic                   scan_en;
   logic [7:0]             scan_out;
   logic [LANES-1:0]       lane_clk;
+  logic [LANES-1:0]       lane_streams_clk;
   logic [LANES-1:0]       lane_clk_en;
   logic                   gate_en_ctrl;
 
@@ -277,13 +278,15 @@ module hte_core
     .max_cycles      (max_cycles)
   );
 
-  // lanes, even lanes on group 0 and odd lanes on group 1
+  // lanes on groups 0 and 1
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_clk
-    assign lane_clk[lane] = clk_group[lane % 2];
+    assign lane_clk[lane] = clk_group[lane_front_group(lane)];
+    assign lane_streams_clk[lane] = clk_group[lane_streams_group(lane)];
   end
 
   hte_lane u_lane [LANES-1:0] (
     .clk             (lane_clk),
+    .clk_streams     (lane_streams_clk),
     .rst_n           (core_rst_n),
     .lane_valid      (lane_valid),
     .lane_hold       (lane_hold),

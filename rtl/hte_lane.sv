@@ -1,5 +1,6 @@
 module hte_lane (
   input  logic         clk,
+  input  logic         clk_streams,
   input  logic         rst_n,
 
   // quad pairs from the sequencer
@@ -114,7 +115,7 @@ module hte_lane (
   );
 
   hte_lane_streams u_streams (
-    .clk        (clk),
+    .clk        (clk_streams),
     .rst_n      (rst_n),
     .p_valid    (p_valid),
     .p_first    (p_first),

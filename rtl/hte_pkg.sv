@@ -1,15 +1,19 @@
 package hte_pkg;
 
   // size parameter: lanes coding side by side, two candidate planes each
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int CANDIDATES = 2 * LANES;
 
-  // sample and block geometry
-  localparam int SAMPLE_BITS = 16;
-  localparam int MAX_WIDTH = 1024;
-  localparam int MAX_HEIGHT = 256;
-  localparam int MAX_WORDS = 512;
-  localparam int GROUP_BITS = 8;
+  // scan groups 0 and 1 share the lanes by pipeline stage, so neither is empty at odd LANES
+  function automatic int lane_front_group(int lane);
+    return lane % 2;
+  endfunction
+
+  function automatic int lane_streams_group(int lane);
+    if (LANES % 2 == 1 && lane == LANES - 1)
+      return (lane + 1) % 2;
+    return lane % 2;
+  endfunction
 
   // segment limits in bytes
   localparam int MAX_SEGMENT = 4094;

@@ -288,9 +288,9 @@ def test_selection_takes_the_finest_fit():
 
 
 def test_segment_cap():
-    result = code_block(Header(64, 64, 6, 1023), uniform_block(302, 64, 64))
-    assert result.candidates[2].length > 4094 >= result.candidates[3].length
-    assert result.selected == 3
+    result = code_block(Header(64, 64, 8, 1023), uniform_block(302, 64, 64))
+    assert result.candidates[0].length > 4094 >= result.candidates[1].length
+    assert result.selected == 1
 
 
 def test_framing():

@@ -86,11 +86,16 @@ module clkrst_tb;
 
     // functional gating
     expect_groups(4'b1100, "func idle lanes");
-    lane_clk_en = 2'b01;
-    expect_groups(4'b1101, "func lane 0");
-    lane_clk_en = 2'b10;
-    expect_groups(4'b1110, "func lane 1");
-    lane_clk_en = 2'b00;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] lane_groups;
+      lane_groups = 4'b1100;
+      lane_groups[lane_front_group(lane)] = 1'b1;
+      lane_groups[lane_streams_group(lane)] = 1'b1;
+      lane_clk_en = '0;
+      lane_clk_en[lane] = 1'b1;
+      expect_groups(lane_groups, $sformatf("func lane %0d", lane));
+    end
+    lane_clk_en = '0;
     gate_en_ctrl = 1'b0;
     expect_groups(4'b1111, "func gating off");
     gate_en_ctrl = 1'b1;

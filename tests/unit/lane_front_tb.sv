@@ -37,6 +37,7 @@ module lane_front_tb;
 
   hte_lane dut (
     .clk             (clk),
+    .clk_streams     (clk),
     .rst_n           (rst_n),
     .lane_valid      (lane_valid),
     .lane_hold       (lane_hold),

@@ -3,7 +3,7 @@
 module mbist_tb;
   import hte_pkg::*;
 
-  localparam int SRAM_CYCLES = 10 * (6 * 512 + 4 * 256);
+  localparam int SRAM_CYCLES = 10 * (6 * 512 + (2 + LANES) * 256);
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;

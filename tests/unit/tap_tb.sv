@@ -182,19 +182,19 @@ module tap_tb;
 
     // MBIST status and start
     mbist_done = 1'b1;
-    mbist_fail = 10'h2a5;
+    mbist_fail = SRAMS'(10'h2a5);
     load_ir(4'b0101);
     scan(1'b0, SRAMS + 2, 64'd0, shifted);
-    check(shifted[SRAMS+1:0] === {1'b0, 1'b1, 10'h2a5}, "MBIST status capture");
+    check(shifted[SRAMS+1:0] === {1'b0, 1'b1, SRAMS'(10'h2a5)}, "MBIST status capture");
     check(requests == 0, "no start on bit 0 = 0");
     scan(1'b0, SRAMS + 2, 64'd1, shifted);
-    check(shifted[SRAMS+1:0] === {1'b0, 1'b1, 10'h2a5}, "MBIST status before the start");
+    check(shifted[SRAMS+1:0] === {1'b0, 1'b1, SRAMS'(10'h2a5)}, "MBIST status before the start");
     mbist_running = 1'b1;
     mbist_done = 1'b0;
     idle(8);
     check(requests == 1 && mbist_request === 1'b0, "MBIST start handshake");
     scan(1'b0, SRAMS + 2, 64'd0, shifted);
-    check(shifted[SRAMS+1:0] === {1'b1, 1'b0, 10'h2a5}, "MBIST running capture");
+    check(shifted[SRAMS+1:0] === {1'b1, 1'b0, SRAMS'(10'h2a5)}, "MBIST running capture");
     scan(1'b0, SRAMS + 2, 64'd1, shifted);
     idle(8);
     check(requests == 2, "second MBIST start");
