@@ -20,6 +20,7 @@ SOURCES = [
     "rtl/hte_uvlc_pair.sv",
     "rtl/hte_lane_front.sv",
     "rtl/hte_row_store.sv",
+    "rtl/hte_thermometer.sv",
     "rtl/hte_word_packer.sv",
     "rtl/hte_magsgn_concat.sv",
     "rtl/hte_magsgn_packer.sv",
