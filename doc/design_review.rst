@@ -1,0 +1,77 @@
+hte_chip design review
+======================
+
+The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way, which gave findings D10 and D11. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The height was fixed at 4,096 / W. A 64x28 block at the foot of a 540-row subband is sent as 896 beats, the ingest waits for 2,048 and takes the next header as samples, and every later block is misframed. Widths of 60 or 48 could not be sent at all.
+     - serious
+     - The header carries W and H. A block is clipped from a nominal block of at most 4,096 samples, the sweeps cover ``ceil(W/4) x ceil(H/2)`` quad pairs, samples beyond W and H are insignificant, and a header outside the rule is rejected.
+     - run ``shapes`` (64x28, 60x34, 1024x3, 16x1, 17x30, a rejected header with W = 8), ``tests/test_model.py`` (segments decoded by independent decoders)
+   * - D2
+     - A 64x64 block whose quads each hold one sample of magnitude 24 at the base plane, budget 3,000 bytes. MEL and VLC need at least 1,260 bytes, more than a 1,024-byte half, while the segment is about 2,830 bytes. The finest fitting candidate would be refused or MEL and VLC would overwrite each other.
+     - serious
+     - The two 256x32 SRAMs form one 2,048-byte MEL/VLC buffer filled from both ends, and the merged bytes are copied behind the MagSgn bytes. Lanes report the MagSgn and MEL/VLC lengths apart, and a candidate whose MEL/VLC part exceeds 2,048 bytes is not selected.
+     - run ``budgets`` (the block above must code at the base plane, a block whose MEL/VLC part exceeds 2,048 bytes at the finer candidates), run ``workload``
+   * - D3
+     - Budget 5,000 bytes with dense blocks. The egress needs 2,502 beats (25.0 us) per 20.49 us block, the backlog grows by 4.5 us a block, and ``smp_ready`` stalls.
+     - serious at the largest budgets
+     - The selection caps every segment at ``min(budget, 4094)`` bytes, which fits the egress into the block time.
+     - run ``budgets`` (three dense 64x64 blocks at budget field 1023, which must report ``FIGURE ingest_stall_cycles 0``), run ``workload``
+   * - D4
+     - From the falling edge of TCK the 40% TDO budget leaves 3.5 ns, while the tck input pad, a flip-flop and the 16 mA output pad into 5 pF take 4.5 to 4.9 ns with OCV.
+     - serious
+     - TDO is loaded on rising TCK with the bit that IEEE 1149.1 presents after the following falling edge. The specification states this departure and the output hold time after rising TCK.
+     - run ``tap`` (TDO sampled on rising TCK for every instruction), sign-off tdo output budget in every mode
+   * - D5
+     - After reset the sample buffer is idle, so gate 2 closes. The FIFO's read side and its pointer synchronizers stop, the first header is never seen, and the enable flip-flops behind gate 2 cannot reopen it. Gate 3 closing loses SPI writes.
+     - serious
+     - In func mode only gates 0 and 1 (the lanes) close. Gates 2 and 3 stay open, and idle SRAMs are held by ``MEN``.
+     - run ``idle_spi`` (long idle period before the first block, SPI accesses while idle)
+   * - D6
+     - With LANES = 1 and lanes assigned to groups by ``k mod 2``, group 1 has no flip-flops, two chains are empty and ``shift_clk1`` drives nothing.
+     - serious (LANES = 1 was chosen)
+     - Groups are floorplan regions with flip-flop counts within 15%, and at any LANES value the lanes are split between groups 0 and 1 by pipeline stage. The RTL puts the front of lane k on group ``k mod 2`` and moves the streams of the last lane to the other group when LANES is odd, so at LANES = 1 the lane front is group 0 and the lane streams group 1.
+     - ``scripts/check_floorplan.py`` in CI (chains and lengths per group), ``scripts/scan_shift_sim.py`` (shift through all eight chains)
+   * - D7
+     - The SRAM supply pins are Metal4 stripes. On the quarter-turned west and east bands they run east-west, parallel to the horizontal Metal5 straps, so no via joins them and eight of ten macros float.
+     - serious
+     - The macro grid is chosen by orientation. Rotated macros get vertical TopMetal1 straps with stacked vias from Metal4, and the unrotated row stores keep Metal5 straps.
+     - CI unconnected-supply check after placement, sign-off macro and power grid checks
+   * - D8
+     - Strip, west pair (191.34 + 80 + 191.34 um), row store (702.83 um) and east pair with 20 um halos on each side add to 1,868 um against a 1,860 um core, and the architecture did not say that the east band is rotated.
+     - minor
+     - The east band is rotated like the west. The core side comes from 52% utilization, and if the row does not fit, the floorplan changes (narrower channels, row stores turned) and the utilization does not. The pad ring has 215 um of filler per edge for a larger core.
+     - ``scripts/check_floorplan.py`` in CI (utilization, halos, pin sides, macro orientation), sign-off placement and macro checks
+   * - D9
+     - The output pads' ``max_capacitance`` is 0.66 pF (4 mA), 2.10 pF (16 mA) and 2.63 pF (30 mA), and the 16 mA pad's transition at 5 pF is 2.08 ns against the library's 1.2 ns, so all 19 outputs fail the electrical check. A 4 mA pad would also break ``smp_ready`` (6.1 ns against 5.2 ns).
+     - minor
+     - Outputs use the 16 mA pad, and the pads' outside pins are listed as macro pins held to the pads' tables (1 to 15 pF).
+     - sign-off electrical and constraint checks
+   * - D10
+     - A 64x64 block with about 1,600 bytes of MEL/VLC is followed by short 16x16 blocks. Sweep 3 of the first short block starts while the long block's MEL/VLC bytes are still being copied and overwrites bytes not yet copied.
+     - serious
+     - Sweep 3 is held until the previous block's copy has finished, in addition to waiting for a free MagSgn half.
+     - run ``short_after_long``
+   * - D11
+     - The shift phase counter had no defined start. After a capture cycle, or when ``scan_en`` first rises, any group could shift first, so the tester could not know which pad cycle shifts which chain.
+     - serious
+     - The phase counter is held at 0 while ``scan_en`` is low, so the first pad cycle with ``scan_en`` high always shifts group 0.
+     - run ``scan_phase``, unit test ``tests/unit/clkrst_tb.sv`` (shift, capture, shift again)
+
+Checked and found sound
+-----------------------
+
+The review also recomputed these items and found them within their budgets: the pad count and edges (64 signal, 12 core supply and 8 I/O supply pads, 21 per edge), the SRAM area of 1.192 mm\ :sup:`2` and a 1.86 mm core at 52%, the block time (2,200 cycles or 18.64 us against 20.49 us, with worst MagSgn stalls of 256 to 271 cycles), the row store bandwidth and the three-cycle bypass at 16 columns, the SRAM read paths when captured at the pin edge, the ``smp_ready`` round trip (4.4 to 5.0 ns against 5.2 ns with a 16 mA pad and an offset register), the ``out_clk`` echo, input hold with a 0.0 ns minimum input delay, the clock insertion delay from the north-west pad, and the IR limit of 1.6% at workload power.
