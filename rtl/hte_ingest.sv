@@ -275,9 +275,14 @@ module hte_ingest (
 
   always_comb begin
     word0 = word;
-    word0[16*slot0 +: 16] = sample0;
+    // constant slot selects, because Verilator misreads the negative-offset select that Yosys writes for a variable one
+    for (int k = 0; k < 4; k++)
+      if (slot0 == 2'(k))
+        word0[16*k +: 16] = sample0;
     word01 = word0;
-    word01[16*(2'(slot0 + 2'd1)) +: 16] = beat[31:16];
+    for (int k = 0; k < 4; k++)
+      if (2'(slot0 + 2'd1) == 2'(k))
+        word01[16*k +: 16] = beat[31:16];
   end
 
   // beat step

@@ -165,11 +165,16 @@ module hte_lane_streams (
     vlc_extra = vlc_last && open;
 
     mel_all = {8'd0, mel_bytes};
-    if (mel_extra) mel_all[8*mel_bytes_count +: 8] = mel_tail;
+    // constant byte selects, because Verilator misreads the negative-offset select that Yosys writes for a variable one
+    for (int k = 0; k < 4; k++)
+      if (mel_extra && mel_bytes_count == 2'(k))
+        mel_all[8*k +: 8] = mel_tail;
     mel_total = {1'b0, mel_bytes_count} + {2'd0, mel_extra};
 
     vlc_all = {8'd0, vlc_bytes};
-    if (vlc_extra) vlc_all[8*vlc_bytes_count +: 8] = fits ? fused : {1'b0, vlc_tail};
+    for (int k = 0; k < 7; k++)
+      if (vlc_extra && vlc_bytes_count == 3'(k))
+        vlc_all[8*k +: 8] = fits ? fused : {1'b0, vlc_tail};
     vlc_total = vlc_bytes_count + {2'd0, vlc_extra};
   end
 

@@ -548,10 +548,13 @@ module hte_stream_buf
 
   always_comb begin
     emit_patched = emit_data;
-    if (emit_second_last)
-      emit_patched[8*second_last_byte[2:0] +: 4] = suffix_bytes[3:0];
-    if (emit_last)
-      emit_patched[8*last_byte[2:0] +: 8] = suffix_bytes[11:4];
+    // constant byte selects, because Verilator misreads the negative-offset select that Yosys writes for a variable one
+    for (int b = 0; b < 8; b++) begin
+      if (emit_second_last && second_last_byte[2:0] == 3'(b))
+        emit_patched[8*b +: 4] = suffix_bytes[3:0];
+      if (emit_last && last_byte[2:0] == 3'(b))
+        emit_patched[8*b +: 8] = suffix_bytes[11:4];
+    end
     for (int b = 0; b < 8; b++)
       emit_bit_mask[8*b +: 8] = {8{emit_mask[b]}};
   end
