@@ -25,6 +25,9 @@ module hte_sram_sp256x32 (
 
   logic bist_men;
   logic compare;
+  logic compare_word;
+  logic expect_word;
+  logic [31:0] read_word;
 
   assign bist_men = bist_en & bist_sel;
 
@@ -48,16 +51,26 @@ module hte_sram_sp256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // collar: compare the word read in the previous cycle
+  // collar
+  // The read word is captured first and compared a cycle later, because the macro's read
+  // leaves too little of the period for a 32-bit compare behind it.
+  always_ff @(posedge clk) begin
+    read_word <= rdata;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare <= 1'b0;
+      compare_word <= 1'b0;
+      expect_word <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
       compare <= bist_men & bist_ren;
+      compare_word <= compare;
+      expect_word <= bist_expect;
       if (bist_clear)
         bist_fail <= 1'b0;
-      else if (compare && (rdata != {32{bist_expect}}))
+      else if (compare_word && (read_word != {32{expect_word}}))
         bist_fail <= 1'b1;
     end
   end

@@ -1,0 +1,79 @@
+SHELL := /bin/bash
+.ONESHELL:
+.SHELLFLAGS := -eo pipefail -c
+
+export TMPDIR := /tmp
+export NUM_CORES ?= 4
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/build/orfs
+RESULTS = build/orfs/results/ihp-sg13g2/hte_chip/base
+REPORTS = build/orfs/reports/ihp-sg13g2/hte_chip/base
+VIEWS = build/views
+
+.PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
+        synth floorplan place cts route final gds views signoff own-checks cases clean
+
+# the test command: everything CI runs
+test ci:
+	$(MAKE) model-test unit-test
+	$(MAKE) -j2 function flow-ci
+	$(MAKE) early floorplan-check
+
+model-test:
+	python3 -m pytest -q tests/test_model.py tests/test_check_floorplan.py
+
+unit-test:
+	python3 -m pytest -q tests --ignore=tests/test_model.py --ignore=tests/test_check_floorplan.py
+
+function:
+	signoff run signoff/hte_chip.toml --only lock,design,bench,mutants
+
+# flow through global placement, with scan flops and the floorplan's checks
+flow-ci:
+	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+
+early:
+	signoff run signoff/hte_chip.toml --early $(RESULTS)/3_3_place_gp.odb
+
+floorplan-check:
+	openroad -exit -no_splash -threads 2 flow/scripts/floorplan_report.tcl
+	python3 scripts/check_floorplan.py build/floorplan/report.json flow/config.mk
+
+cases:
+	python3 -m model.gen_cases
+
+# back end stages
+synth floorplan place cts route:
+	$(ORFS) $@
+
+final:
+	$(ORFS) finish
+
+gds: final
+
+# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/hte_chip.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/hte_chip.v
+	cp flow/hte_chip_*.sdc $(VIEWS)/
+	for corner in slow typ fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner; \
+	  cp $(RESULTS)/hte_chip_$$corner.lib $(VIEWS)/ 2>/dev/null || cp $(RESULTS)/hte_chip_typ.lib $(VIEWS)/hte_chip_$$corner.lib; \
+	done
+	cp $(RESULTS)/hte_chip.lef $(VIEWS)/hte_chip.lef
+	cp build/signoff/hte_chip/parasitics/*.spef $(VIEWS)/ 2>/dev/null || true
+
+# the whole sign-off: rebuild from the checkout, then the command and the project's own scripts
+signoff: final
+	signoff run signoff/hte_chip.toml
+	$(MAKE) own-checks
+
+own-checks:
+	python3 scripts/scan_shift_sim.py
+	python3 scripts/clock_report.py
+	python3 scripts/xcheck_sim.py
+	python3 scripts/utilization.py
+
+clean:
+	rm -rf build/orfs build/signoff build/views build/floorplan

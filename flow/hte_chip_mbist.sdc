@@ -1,0 +1,26 @@
+create_clock -name core_clk -period 8.474 [get_ports core_clk]
+set_clock_uncertainty -setup 0.255 [get_clocks core_clk]
+set core_clocks [get_clocks core_clk]
+
+source flow/hte_chip_common.sdc
+
+# The TAP holds MBIST, so test_mode and extest are low.
+hold_instruction 0x5 0 0
+
+# sample port
+set sample_inputs [get_ports {smp_valid smp_data[*]}]
+set_input_delay -clock smp_clk -max 4.0 $sample_inputs
+set_input_delay -clock smp_clk -min 0.0 $sample_inputs
+set_output_delay -clock smp_clk -max 4.5 [get_ports smp_ready]
+set_output_delay -clock smp_clk -min 0.0 [get_ports smp_ready]
+
+# The port registers' test clock muxes pass smp_clk. Their group clock inputs are cut too,
+# because check_setup ignores case analysis and would see two clocks on every port register.
+set_disable_timing -from A1 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux.u_cell]
+
+# output port
+# The echo on out_clk must also leave within the port's budget of its smp_clk edge.
+set_output_delay -clock smp_clk -max 4.5 [get_ports out_clk]
+set_output_delay -clock smp_clk -min 0.0 [get_ports out_clk]
+set_output_delay -clock out_clk -max 4.5 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock out_clk -min 0.0 [get_ports {out_valid out_data[*]}]

@@ -1,0 +1,5 @@
+# Metal2 carries the cells' pin access, so it gets the largest reserve. Set only now, because
+# the placer reads the same figures and would spread cells for them.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
