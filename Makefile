@@ -70,10 +70,10 @@ signoff: final
 	$(MAKE) own-checks
 
 own-checks:
-	python3 scripts/scan_shift_sim.py
-	python3 scripts/clock_report.py
-	python3 scripts/xcheck_sim.py
-	python3 scripts/utilization.py
+	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.odb --stitch-report $(REPORTS)/scan_chains.rpt
+	python3 scripts/xcheck_sim.py $(RESULTS)/6_final.odb
+	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --macros 9
+	python3 scripts/utilization.py $(RESULTS)/2_floorplan.odb
 
 clean:
 	rm -rf build/orfs build/signoff build/views build/floorplan
