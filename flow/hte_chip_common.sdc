@@ -23,33 +23,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
 # test mode
-# test_mode and extest are decoded from the TAP's instruction register, and synthesis spreads
-# the decode, so each mode holds the register at the instruction it runs under. A bit that
-# resets to 1 is mapped to a reset flop with inverted storage (its name ends in 1_ or 1P_),
-# so its Q pin takes the inverse. The decoded nets are read back as a check.
-proc hold_instruction {code test_mode extest} {
-  set bits 0
-  foreach cell [get_cells -hierarchical *u_tap*] {
-    set name [get_full_name $cell]
-    if {![regexp {u_tap[./]ir(?:_reg)?\[(\d)\]} $name -> bit]} {
-      continue
-    }
-    set value [expr {($code >> $bit) & 1}]
-    if {[regexp {\$_[A-Z]+_[PN]+1[PN]?_$} $name]} {
-      set value [expr {1 - $value}]
-    }
-    set_case_analysis $value [get_pins -of_objects $cell -filter "lib_pin_name == Q"]
-    incr bits
-  }
-  if {$bits != 4} {
-    error "found $bits of the 4 instruction register bits"
-  }
-  foreach {net expected} [list u_core.test_mode $test_mode u_core.extest $extest] {
-    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-    if {[sta::pin_sim_logic_value $driver] ne $expected} {
-      error "$net reads [sta::pin_sim_logic_value $driver] under instruction $code"
-    }
-  }
+# test_mode and extest leave the TAP through kept buffers, so each mode holds their outputs.
+proc hold_test_mode {test_mode extest} {
+  set_case_analysis $test_mode [get_pins u_core.u_test_mode.u_cell/X]
+  set_case_analysis $extest [get_pins u_core.u_extest.u_cell/X]
 }
 
 # TAP

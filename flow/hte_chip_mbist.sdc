@@ -5,7 +5,7 @@ set core_clocks [get_clocks core_clk]
 source flow/hte_chip_common.sdc
 
 # The TAP holds MBIST, so test_mode and extest are low.
-hold_instruction 0x5 0 0
+hold_test_mode 0 0
 
 # sample port
 set sample_inputs [get_ports {smp_valid smp_data[*]}]

@@ -49,6 +49,7 @@ module hte_core
   logic                   smp_clk_out;
   logic                   core_rst_n;
   logic                   smp_rst_n;
+  logic                   tap_test_mode;
   logic                   test_mode;
   logic                   scan_en;
   logic [7:0]             scan_out;
@@ -59,6 +60,7 @@ module hte_core
 
   // control
   logic                   soft_reset;
+  logic                   tap_extest;
   logic                   extest;
   logic [BOUNDARY_BITS-1:0] boundary_capture;
   logic [BOUNDARY_BITS-1:0] boundary_update;
@@ -162,6 +164,18 @@ module hte_core
   logic [15:0]            out_data_func;
   logic                   spi_miso_func;
   logic [15:0]            out_data_system;
+
+  // test mode anchors
+  // Kept buffers give the constraints one pin each on which to hold the mode.
+  hte_scan_port u_test_mode (
+    .d (tap_test_mode),
+    .q (test_mode)
+  );
+
+  hte_scan_port u_extest (
+    .d (tap_extest),
+    .q (extest)
+  );
 
   // scan enable
   // The kept buffer gives the scan insertion script one net to find, and smp_valid
@@ -442,8 +456,8 @@ module hte_core
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),
-    .test_mode        (test_mode),
-    .extest           (extest),
+    .test_mode        (tap_test_mode),
+    .extest           (tap_extest),
     .boundary_capture (boundary_capture),
     .boundary_update  (boundary_update),
     .mbist_request    (mbist_request),

@@ -1,6 +1,7 @@
-# The scan port buffers are the stitch script's anchors, so buffer removal must leave them.
-set anchors [get_cells -hierarchical -filter "ref_name == sg13g2_buf_1" *u_scan_*]
-if {[llength $anchors] != 9} {
-  utl::error FLW 830 "expected 9 scan port buffers, found [llength $anchors]"
+# The scan port buffers are the stitch script's anchors and the test mode buffers the
+# constraints' anchors, so buffer removal must leave them.
+set anchors [get_cells -hierarchical -filter "ref_name == sg13g2_buf_1" {*u_scan_* *u_test_mode.u_cell *u_extest.u_cell}]
+if {[llength $anchors] != 11} {
+  utl::error FLW 830 "expected 11 anchor buffers, found [llength $anchors]"
 }
 set_dont_touch $anchors
