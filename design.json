@@ -96,6 +96,9 @@
       "tests/cases/short_after_long.in.hex",
       "tests/cases/short_after_long.out.hex",
       "tests/cases/short_after_long.len.hex",
+      "tests/cases/stalls.in.hex",
+      "tests/cases/stalls.out.hex",
+      "tests/cases/stalls.len.hex",
       "tests/cases/small.in.hex",
       "tests/cases/small.out.hex",
       "tests/cases/small.len.hex"
@@ -107,6 +110,7 @@
       "+test=shapes",
       "+test=budgets",
       "+test=short_after_long",
+      "+test=stalls",
       "+test=resets",
       "+test=resets +seed=2",
       "+test=idle_spi",

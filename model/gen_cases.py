@@ -99,6 +99,29 @@ def short_after_long() -> list[Block]:
     return blocks
 
 
+def thin_column_block(seed: int, height: int, width: int) -> np.ndarray:
+    # large samples, but a small one at column 4c+2 of every odd row, so that
+    # sweep 3 stalls on MagSgn writes while the row store holds low exponents
+    block = uniform_block(seed, height, width)
+    rng = random.Random(seed)
+    for row in range(1, height, 2):
+        for column in range(2, width, 4):
+            block[row, column] = 1 + int(rng.random() * 100)
+    return block
+
+
+def stalls() -> list[Block]:
+    rejected = [Block(uniform_block(seed, 2, 8), 0, LARGEST_BUDGET) for seed in range(603, 607)]
+    return [
+        Block(np.full((16, 16), 0xFFFF, dtype=np.uint16), 0, LARGEST_BUDGET),
+        Block(thin_column_block(601, 32, 32), 0, LARGEST_BUDGET),
+        *rejected,
+        Block(sparse_block(606, 32, 32, 0.15, 200), 0, LARGEST_BUDGET),
+        Block(np.zeros((64, 64), dtype=np.uint16), 0, LARGEST_BUDGET),
+        Block(wavelet_block(602, 16, 16, 3000), 14, LARGEST_BUDGET),
+    ]
+
+
 def small() -> list[Block]:
     return [Block(wavelet_block(501, 16, 16, 40), 1, LARGEST_BUDGET),
             Block(wavelet_block(502, 16, 16, 40), 0, 100)]
@@ -109,6 +132,7 @@ CASES: dict[str, Callable[[], list[Block]]] = {
     "shapes": shapes,
     "budgets": budgets,
     "short_after_long": short_after_long,
+    "stalls": stalls,
     "small": small,
 }
 

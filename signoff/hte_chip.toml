@@ -119,3 +119,43 @@ reason = "SAMPLE/PRELOAD and EXTEST capture port and core signals into the bound
 [power]
 mode = "func"
 workload = "test=workload"
+
+# coverage exclusions: code that no legal input reaches
+[[coverage.exclude]]
+module = "hte_cxtvlc_rom"
+reason = "Generated CxtVLC table of about 1,300 rows, most of which need context and significance patterns that no short bench produces. Every row is checked against the model's table by scripts/check_cxtvlc_tables.py, and the ROM is run against the model pair by pair in tests/test_lane_front.py."
+
+[[coverage.exclude]]
+module = "hte_ingest"
+text = ["default: state <= S_HEADER;"]
+reason = "The state register only takes the codes that the state machine assigns, so no input reaches the default item."
+
+[[coverage.exclude]]
+module = "hte_ingest"
+text = ["column_next = last_column0 ? 10'd0 : column + 10'd1;", "row_next = last_column0 ? row + 9'd1 : row;", "end else if (!use1) begin"]
+reason = "A beat is split only when its second sample lies in the last column of a row, and the last sample of a block also lies in the last column. When the second sample of a beat is not used, the first one therefore always completes its word at the end of a row."
+
+[[coverage.exclude]]
+module = "hte_sequencer"
+text = ["default: reader <= R_IDLE;"]
+reason = "The reader register only takes the codes that the state machine assigns, so no input reaches the default item."
+
+[[coverage.exclude]]
+module = "hte_stream_buf"
+text = ["default: copy_state <= C_IDLE;"]
+reason = "The copy state register only takes the codes that the state machine assigns, so no input reaches the default item."
+
+[[coverage.exclude]]
+module = "hte_stream_buf"
+text = ["copy_state <= (vlc_bytes != 0) ? C_VLC : C_DRAIN;"]
+reason = "The VLC stream of a coded segment always holds at least the two bytes of the Scup field, so vlc_bytes is never 0 when a copy starts."
+
+[[coverage.exclude]]
+module = "hte_sram_*"
+text = ["else if (compare_word && (read_word != {"]
+reason = "The collar flags a read word that differs from the expected background. The SRAM models hold every word that is written, so this needs a faulty macro, which no bench can make."
+
+[[coverage.exclude]]
+module = "hte_word_packer"
+text = ["length_reg <= final_length[15] ? 15'h7fff : final_length[14:0];"]
+reason = "A sweep of at most 4,096 samples gives at most 8,192 MagSgn bytes and fewer MEL and VLC bytes, so a stream length never reaches the 15-bit saturation."

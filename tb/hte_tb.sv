@@ -576,6 +576,18 @@ module hte_tb;
     wait_quiet(2000.0);
     check_counters(0, 2, 1'b1);
     spi_expect(REG_ID, 16'hFFFF, CHIP_ID, "ID at the end");
+
+    // 600 us are over 70,000 core cycles, so the count passes 0xFFFF
+    section("a block that waits for a stopped port clock saturates MAX_CYCLES");
+    load_case("short_after_long");
+    power_on();
+    send_blocks(0, blocks);
+    wait (u_sink.next >= u_sink.first + 10);
+    stop_smp_clock();
+    #600000.0;
+    smp_run = 1'b1;
+    wait_frames(100.0);
+    spi_expect(REG_MAX_CYCLES, 16'hFFFF, 16'hFFFF, "MAX_CYCLES after a block waited 600 us for the port");
     $display("idle_spi: %0d SPI frames, STATUS bits seen %b", u_spi.frames, status_seen[3:0]);
   endtask
 
@@ -833,6 +845,7 @@ module hte_tb;
     logic done;
     logic [15:0] fail;
     logic [58:0] pads;
+    logic bit_out;
 
     power_on();
 
@@ -866,6 +879,19 @@ module hte_tb;
     u_tap.shift_dr_paused(64, 13, {96'd0, 32'h9E37_79B9}, captured);
     if (captured[31:0] !== IDCODE || captured[63:32] !== 32'h9E37_79B9)
       error($sformatf("IDCODE through Pause-DR shifted 0x%016h", captured[63:0]));
+
+    section("Pause-IR and Exit2-IR keep the shift going");
+    u_tap.shift_ir_paused(8, 3, {120'd0, IR_BYPASS, IR_IDCODE}, captured);
+    if (captured[7:0] !== 8'b0001_0001)
+      error($sformatf("an 8-bit Shift-IR through Pause-IR returned %b, expected 0001 twice", captured[7:0]));
+    check_bypass("loaded through Pause-IR");
+
+    // Update-IR right after Capture-IR loads the captured 0001, which is IDCODE
+    section("Exit1 straight from Capture-DR and Capture-IR");
+    u_tap.capture_only(1'b0);
+    check_bypass("after a Capture-DR with no shift");
+    u_tap.capture_only(1'b1);
+    check_idcode("after a Capture-IR with no shift");
 
     section("boundary register length under SAMPLE/PRELOAD");
     u_tap.load(IR_SAMPLE);
@@ -927,6 +953,19 @@ module hte_tb;
     u_tap.shift_dr(BOUNDARY_CELLS, {69'd0, 59'h7FF_FFFF_FFFF_FFFF}, captured);
     if (output_pins() !== 20'hFFFFF)
       error($sformatf("EXTEST with all ones drives the output pads to 0x%05h", output_pins()));
+
+    section("EXTEST holds the output pads through a shift until Update-DR");
+    u_tap.step(1'b1);
+    u_tap.step(1'b0);
+    u_tap.step(1'b0);
+    for (int i = 0; i < BOUNDARY_CELLS; i++)
+      u_tap.cycle(i == BOUNDARY_CELLS - 1, 1'b0, bit_out);
+    if (output_pins() !== 20'hFFFFF)
+      error($sformatf("EXTEST output pads read 0x%05h in Exit1-DR after shifting zeros, before Update-DR", output_pins()));
+    u_tap.step(1'b1);
+    u_tap.step(1'b0);
+    if (output_pins() !== 20'd0)
+      error($sformatf("EXTEST output pads read 0x%05h after Update-DR of all zeros", output_pins()));
 
     section("EXTEST captures the input pads");
     pin_inputs(pattern);
@@ -1236,7 +1275,7 @@ module hte_tb;
     run_start = $realtime;
 
     case (test)
-      "workload", "shapes", "budgets", "short_after_long": run_case(test);
+      "workload", "shapes", "budgets", "short_after_long", "stalls": run_case(test);
       "resets": run_resets();
       "idle_spi": run_idle_spi();
       "tap": run_tap();

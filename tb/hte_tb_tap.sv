@@ -111,12 +111,15 @@ module hte_tb_tap (
     step(1'b0);
   endtask
 
-  // a Shift-DR that pauses after split bits and resumes through Exit2-DR
-  task automatic shift_dr_paused(input int length, input int split, input logic [127:0] data_in,
-                                 output logic [127:0] data_out);
+  // a shift that pauses after split bits, resumes through Exit2, and pauses
+  // again after the last bit before Update
+  task automatic shift_paused(input bit instruction, input int length, input int split,
+                              input logic [127:0] data_in, output logic [127:0] data_out);
     logic bit_out;
     data_out = '0;
     step(1'b1);
+    if (instruction)
+      step(1'b1);
     step(1'b0);
     step(1'b0);
     for (int i = 0; i < length; i++) begin
@@ -130,6 +133,30 @@ module hte_tb_tap (
         step(1'b0);
       end
     end
+    step(1'b0);
+    step(1'b0);
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+  endtask
+
+  task automatic shift_dr_paused(input int length, input int split, input logic [127:0] data_in,
+                                 output logic [127:0] data_out);
+    shift_paused(1'b0, length, split, data_in, data_out);
+  endtask
+
+  task automatic shift_ir_paused(input int length, input int split, input logic [127:0] data_in,
+                                 output logic [127:0] data_out);
+    shift_paused(1'b1, length, split, data_in, data_out);
+  endtask
+
+  // from Capture straight to Exit1 and Update, shifting nothing
+  task automatic capture_only(input bit instruction);
+    step(1'b1);
+    if (instruction)
+      step(1'b1);
+    step(1'b0);
+    step(1'b1);
     step(1'b1);
     step(1'b0);
   endtask
