@@ -1,7 +1,7 @@
 hte_chip design review
 ======================
 
-The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way, which gave findings D10 and D11. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
+The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way, which gave findings D10 and D11, and the changes made after the first synthesis and placement gave D12 to D17. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
 
 Findings
 --------
@@ -70,8 +70,38 @@ Findings
      - serious
      - The phase counter is held at 0 while ``scan_en`` is low, so the first pad cycle with ``scan_en`` high always shifts group 0.
      - run ``scan_phase``, unit test ``tests/unit/clkrst_tb.sv`` (shift, capture, shift again)
+   * - D12
+     - The first synthesis counted 51,660, 77,522 and 103,890 logic cells at one, two and three lanes. The size parameter is set to the accepted value nearest 30,000 cells, which is one lane. A dense 64x64 block (every magnitude 255 at the base plane) with a 3,600-byte budget then gets an empty frame, where four candidates would have reached base + 3.
+     - serious
+     - None in the architecture: the specification accepts one to three lanes, and two lanes would also break the 60,000-cell ceiling. The part sizes base and base + 1 and has nine SRAMs. The encoder's loss of the two coarser candidates is stated in the specification, and the lane's cost (the one-cycle MagSgn stuffer and the two CxtVLC tables) is the place to cut before a second lane returns.
+     - ``runs/r01_lanes_count.rst``, run ``budgets`` (empty frame)
+   * - D13
+     - The single lane is split by stage between scan groups 0 and 1 (front on 0, stream packers on 1), because the lane gates close in func mode and the other units cannot join those groups. Groups hold 1,195, 2,034, 1,874 and 1,752 scan flops, so group 0 is 41% below the largest and the longest chain is 1,017 flops.
+     - minor
+     - None yet: the imbalance is stated in the specification with its test time. Moving ungated units under the lane gates needs the lane gates to sit below the group gates.
+     - ``reports/scan_chains.rpt`` of the flow, ``scripts/check_floorplan.py``
+   * - D14
+     - The row store has no bypass registers. Its read address is (c + 1) mod G and the write two stages later is (c - 2) mod G, which meet only at G = 3, below the 16-column minimum. At G = 4 the word is written one cycle before it is read, and a hold freezes both.
+     - none
+     - The bypass was removed from the plan.
+     - ``tests/test_lane_front.py`` (16-column blocks with random holds), run ``shapes``
+   * - D15
+     - Each SRAM collar compared the macro's read data through a 64-bit reduction in the same cycle, after a 6.9 ns read. The placed design missed setup by 2.19 ns there.
+     - serious
+     - The collar captures the read word at the pin edge and compares it a cycle later.
+     - flow run ``runs/r02_first_place.rst``, run ``mbist``
+   * - D16
+     - An MBIST start acknowledged during a sweep raises BIST_EN on a macro that was read in the previous cycle, and the macro's datasheet allows no access one cycle before or after BIST_EN changes. The same holds when the run ends.
+     - minor
+     - Open: the engine must hold every port idle for a cycle on both sides of the change of BIST_EN.
+     - not yet covered
+   * - D17
+     - A start request loaded through the TAP while ``rst_n`` is low survives the reset, so a memory test of 38,400 cycles starts when ``rst_n`` rises and ``smp_ready`` stays low far longer than the reset rule allows. A soft reset written during a memory test has two outcomes in the interface reference.
+     - minor
+     - Open: drop the request while the core domain is in reset, and let the engine ignore soft reset.
+     - not yet covered
 
 Checked and found sound
 -----------------------
 
-The review also recomputed these items and found them within their budgets: the pad count and edges (64 signal, 12 core supply and 8 I/O supply pads, 21 per edge), the SRAM area of 1.192 mm\ :sup:`2` and a 1.86 mm core at 52%, the block time (2,200 cycles or 18.64 us against 20.49 us, with worst MagSgn stalls of 256 to 271 cycles), the row store bandwidth and the three-cycle bypass at 16 columns, the SRAM read paths when captured at the pin edge, the ``smp_ready`` round trip (4.4 to 5.0 ns against 5.2 ns with a 16 mA pad and an offset register), the ``out_clk`` echo, input hold with a 0.0 ns minimum input delay, the clock insertion delay from the north-west pad, and the IR limit of 1.6% at workload power.
+The review also recomputed these items and found them within their budgets: the pad count and edges (64 signal, 12 core supply and 8 I/O supply pads, 21 per edge), the SRAM area and core side at 52% (recomputed for nine SRAMs in the specification), the block time (2,200 cycles or 18.64 us against 20.49 us, with worst MagSgn stalls of 256 to 271 cycles), the row store bandwidth at 16 columns, the SRAM read paths when captured at the pin edge, the ``smp_ready`` round trip (4.4 to 5.0 ns against 5.2 ns with a 16 mA pad and an offset register), the ``out_clk`` echo, input hold with a 0.0 ns minimum input delay, the clock insertion delay from the north-west pad, and the IR limit of 1.6% at workload power.

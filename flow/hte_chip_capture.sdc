@@ -7,6 +7,7 @@ source flow/hte_chip_common.sdc
 
 # The TAP holds SCAN_MODE and smp_valid is scan_en, held low.
 hold_test_mode 1 0
+hold_instruction 0x4
 set_case_analysis 0 [get_ports smp_valid]
 
 # The port registers' test clock muxes pass their group clocks. Their smp_clk inputs are cut

@@ -29,6 +29,31 @@ proc hold_test_mode {test_mode extest} {
   set_case_analysis $extest [get_pins u_core.u_extest.u_cell/X]
 }
 
+# Each mode also holds the TAP's instruction register at the instruction it runs under, which
+# keeps the boundary register's captures of the asynchronous pins out of timing. A bit that
+# resets to 1 is mapped to a reset flop with inverted storage (its name ends in 1_ or 1P_), so
+# its Q pin takes the inverse. SAMPLE on a running part captures the asynchronous pins as any
+# boundary register does, untimed.
+proc hold_instruction {code} {
+  set bits 0
+  foreach cell [get_cells -hierarchical *u_tap*] {
+    set name [get_full_name $cell]
+    if {![regexp {u_tap[./]ir(?:_reg)?\[(\d)\]} $name -> bit]} {
+      continue
+    }
+    set value [expr {($code >> $bit) & 1}]
+    if {[regexp {\$_[A-Z]+_[PN]+1[PN]?_$} $name]} {
+      set value [expr {1 - $value}]
+    }
+    set_case_analysis $value [get_pins -of_objects $cell -filter "lib_pin_name == Q"]
+    incr bits
+  }
+  if {$bits != 4} {
+    error "found $bits of the 4 instruction register bits"
+  }
+}
+
+
 # TAP
 set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]
 set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
@@ -74,8 +99,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks smp_clk] -to $core_clo
 set_false_path -hold -from [get_clocks smp_clk] -to $core_clocks
 
 # The MBIST request and status cross between tck and core_clk through synchronizers. One
-# core period bounds both directions. The boundary register's captures are cut by the held
-# instruction in every mode.
+# core period bounds both directions.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tck] -to $core_clocks
 set_false_path -hold -from [get_clocks tck] -to $core_clocks
 set_max_delay 8.0 -ignore_clock_latency -from $core_clocks -to [get_clocks tck]

@@ -6,6 +6,7 @@ source flow/hte_chip_common.sdc
 
 # The TAP holds IDCODE, so test_mode and extest are low.
 hold_test_mode 0 0
+hold_instruction 0x1
 
 # sample port
 set sample_inputs [get_ports {smp_valid smp_data[*]}]

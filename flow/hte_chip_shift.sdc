@@ -21,6 +21,7 @@ source flow/hte_chip_common.sdc
 # The TAP holds SCAN_MODE and smp_valid is scan_en, held high. rst_n stays high while
 # the chains shift.
 hold_test_mode 1 0
+hold_instruction 0x4
 set_case_analysis 1 [get_ports smp_valid]
 set_case_analysis 1 [get_ports rst_n]
 
