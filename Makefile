@@ -16,7 +16,7 @@ VIEWS = build/views
 # the test command: everything CI runs
 test ci:
 	$(MAKE) model-test unit-test
-	$(MAKE) -j2 function flow-ci
+	$(MAKE) -j2 function flow-ci NUM_CORES=4
 	$(MAKE) early floorplan-check
 
 model-test:
@@ -26,14 +26,14 @@ unit-test:
 	python3 -m pytest -q tests --ignore=tests/test_model.py --ignore=tests/test_check_floorplan.py
 
 function:
-	signoff run signoff/hte_chip.toml --only lock,design,bench,mutants
+	signoff run signoff/hte_chip.toml -j 4 --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 # flow through global placement, with scan flops and the floorplan's checks
 flow-ci:
 	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 
 early:
-	signoff run signoff/hte_chip.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/hte_chip.toml -j 4 --out build/signoff/early --early $(RESULTS)/3_3_place_gp.odb
 
 floorplan-check:
 	openroad -exit -no_splash -threads 2 flow/scripts/floorplan_report.tcl
@@ -62,11 +62,11 @@ views: final
 	  cp $(RESULTS)/hte_chip_$$corner.lib $(VIEWS)/ 2>/dev/null || cp $(RESULTS)/hte_chip_typ.lib $(VIEWS)/hte_chip_$$corner.lib; \
 	done
 	cp $(RESULTS)/hte_chip.lef $(VIEWS)/hte_chip.lef
-	cp build/signoff/hte_chip/parasitics/*.spef $(VIEWS)/ 2>/dev/null || true
+	cp build/signoff/hte_chip/parasitics/*.spef $(VIEWS)/
 
 # the whole sign-off: rebuild from the checkout, then the command and the project's own scripts
 signoff: final
-	signoff run signoff/hte_chip.toml
+	signoff run signoff/hte_chip.toml -j 8
 	$(MAKE) own-checks
 
 own-checks:
