@@ -30,7 +30,9 @@ function:
 
 # flow through global placement, with scan flops and the floorplan's checks
 flow-ci:
-	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+	$(ORFS) synth
+	$(ORFS) floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 early:
 	signoff run signoff/hte_chip.toml -j 4 --out build/signoff/early --early $(RESULTS)/3_3_place_gp.odb

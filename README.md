@@ -8,19 +8,31 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![placed layout](runs/layout.png)
+![placed layout after the clock tree, run b](runs/layout.png)
 
-**Status: not signed off.** The design is placed; clock tree, routing, GDS and the whole
-sign-off run are open (see [Open items](#open-items)).
+**Status: not signed off.** The design is synthesized, scan-stitched, placed and clock-tree
+synthesized at full size. Routing, the GDS and the whole sign-off run are open, and the
+port timing misses its budgets (see [Open items](#open-items)).
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns) | see runs/runs.rst | |
-| block cycles, 64x64 | at most 2,200 | 1,596 | bench workload, commit f20a985 |
-| ingest stalls in the sustained run | 0 | 0 | bench workload, commit f20a985 |
-| cells | about 30,000, ceiling 60,000 | 51,660 logic cells after synthesis | runs/r01_lanes_count.rst |
+| core clock | 118 MHz (8.474 ns), slow corner with 5% OCV | core_clk WNS -0.28 ns after the clock tree, placement parasitics | run d, commit c53c702 |
+| sample port | 4.0 ns in, 4.5 ns out against the forwarded clocks | smp_ready -1.10 ns, sample inputs -0.88 ns, out_data -0.17 ns | run c, commit 7560b95 |
+| block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload, commit 1a08447 |
+| ingest stalls in the sustained run | 0 | 0 | bench run workload, commit 1a08447 |
+| cells | about 30,000, ceiling 60,000 | 51,660 logic cells after synthesis (LANES = 1) | runs/r01_lanes_count.rst |
+| core utilization | 52% | 52.0% at the floorplan | scripts/utilization.py on run l1 |
+| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff coverage, commit 1a08447 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff mutants, commit 1a08447 |
+| scan | 8 chains, 2 per group | 8 chains of 597 to 1,017 flops | flow stitch report, run b |
+| clock insertion, skew | 3.5 ns, 0.6 ns | not measured on a routed tree | |
+| hold buffers | under 10% of cell area | not measured on a routed database | |
+| static IR drop | 1.6% at workload power | not run | |
+| DRC, LVS | clean | no GDS yet | |
+
+The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
@@ -33,9 +45,11 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests (cross-checked against two HTJ2K decoders), the unit testbenches,
-`signoff run signoff/hte_chip.toml --only lock,design,bench,mutants`, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan check.
+It runs the model's tests (cross-checked against the OpenJPH and OpenJPEG decoders in
+`imagecodecs`, because the `ojph` package did not install), the unit testbenches, the project's
+own checks against their bad inputs, `signoff run signoff/hte_chip.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early`
+on the placed database and the floorplan check.
 
 Other targets: `make synth floorplan place cts route final` (flow stages, in `build/orfs`),
 `make views` (hand-off views), `make signoff` (rebuild from the checkout, then the whole
@@ -60,4 +74,16 @@ sessions.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure. The main ones:
+
+- The size parameter is one lane, set from the first synthesis count (runs/r01_lanes_count.rst).
+  The part therefore sizes two candidate planes per block and has nine SRAMs, not the ten of a
+  two-lane part (design review D12).
+- Port timing: the port registers are not yet placed in the port strips, and hold repair on the
+  port clocks lengthens the input paths (runs/r02_first_place.rst).
+- Global routing overflowed with the first layer reserves; routing, GDS, DRC, LVS, extraction,
+  power and IR drop have not run.
+- Scan groups are not within 15% of each other (D13), and two MBIST hazards are open (D16, D17).
+- The own checks `scripts/clock_report.py` and the hold-buffer share wait for a routed tree;
+  `scripts/scan_shift_sim.py` and `scripts/xcheck_sim.py` passed on the placed database of the
+  flow's first run.
