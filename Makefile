@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export NUM_CORES ?= 4
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/build/orfs
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/build/orfs
 RESULTS = build/orfs/results/ihp-sg13g2/hte_chip/base
 REPORTS = build/orfs/reports/ihp-sg13g2/hte_chip/base
 VIEWS = build/views

@@ -27,3 +27,43 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r01_lanes_count.rst
+   * - l1 (first placement)
+     - f20a985
+     - placement with repair
+     - -2.19
+     - -8.89
+     - -
+     - -
+     - -
+     - -
+     - r02_first_place.rst
+   * - a (on l1)
+     - f20a985
+     - clock tree, global route stopped
+     - -2.89 (smp_ready)
+     - -32.0
+     - -
+     - overflow after 25 iterations
+     - -
+     - -
+     - r02_first_place.rst
+   * - b
+     - 7560b95
+     - clock tree, global route stopped
+     - -2.28
+     - -91.05
+     - -0.33
+     - overflow after 20 iterations
+     - -
+     - -
+     - r02_first_place.rst
+   * - c
+     - 7560b95 + boundary bound
+     - clock tree
+     - -1.10
+     - -11.06
+     - -0.33
+     - -
+     - -
+     - -
+     - r02_first_place.rst
