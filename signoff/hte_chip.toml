@@ -116,6 +116,12 @@ from = ["core_clk", "rst_n", "smp_clk", "smp_valid", "smp_data", "u_core.u_inges
 to = ["u_core.u_tap.dr_shift*"]
 reason = "SAMPLE/PRELOAD and EXTEST capture port and core signals into the boundary register while they are held static by the tester."
 
+# scan
+[[inserted]]
+hold = { "u_core.u_test_mode.u_cell/X" = 0 }
+stage = "layout"
+reason = "Scan flops replace plain ones at the floorplan and chains are stitched after global placement; with test_mode low every scan enable is low, so the functional netlist is the synthesized one."
+
 [power]
 mode = "func"
 workload = "test=workload"
