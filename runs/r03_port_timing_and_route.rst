@@ -42,4 +42,7 @@ between the macro bands at a far higher local density than the 52% average, and 
 strips and the west channel are nearly empty. The next run lowers the placement density and
 spreads the lane and datapath into the free rows before routing is tried again.
 
+A trial with a target density of 0.45 (run e, not committed) was still in its overflow
+iterations at global routing when this record was written, so it decided nothing yet.
+
 Not run: detailed routing, extraction, the fast corner and the other modes on these databases.

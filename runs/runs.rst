@@ -67,3 +67,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r02_first_place.rst
+   * - d
+     - eb8623f
+     - clock tree, global route stopped
+     - -2.07
+     - -24.80
+     - -0.23
+     - overflow after 60 iterations
+     - -
+     - -
+     - r03_port_timing_and_route.rst

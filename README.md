@@ -18,8 +18,8 @@ port timing misses its budgets (see [Open items](#open-items)).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner with 5% OCV | core_clk WNS -0.28 ns after the clock tree, placement parasitics | run d, commit c53c702 |
-| sample port | 4.0 ns in, 4.5 ns out against the forwarded clocks | smp_ready -1.10 ns, sample inputs -0.88 ns, out_data -0.17 ns | run c, commit 7560b95 |
+| core clock | 118 MHz (8.474 ns), slow corner with 5% OCV | core_clk WNS -0.27 ns after the clock tree, placement parasitics | run d, commit eb8623f |
+| sample port | 4.0 ns in, 4.5 ns out against the forwarded clocks | smp_clk WNS -2.07 ns (smp_ready), out_clk WNS -0.44 ns | run d, commit eb8623f |
 | block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload, commit 1a08447 |
 | ingest stalls in the sustained run | 0 | 0 | bench run workload, commit 1a08447 |
 | cells | about 30,000, ceiling 60,000 | 51,660 logic cells after synthesis (LANES = 1) | runs/r01_lanes_count.rst |
@@ -30,6 +30,7 @@ port timing misses its budgets (see [Open items](#open-items)).
 | clock insertion, skew | 3.5 ns, 0.6 ns | not measured on a routed tree | |
 | hold buffers | under 10% of cell area | not measured on a routed database | |
 | static IR drop | 1.6% at workload power | not run | |
+| global routing | no overflow | overflow after 60 iterations | run d, runs/r03_port_timing_and_route.rst |
 | DRC, LVS | clean | no GDS yet | |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
