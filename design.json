@@ -5,6 +5,7 @@
     "rtl/hte_sync.sv",
     "rtl/hte_afifo.sv",
     "rtl/hte_clkmux.sv",
+    "rtl/hte_clkbuf.sv",
     "rtl/hte_clkgate.sv",
     "rtl/hte_rst_sync.sv",
     "rtl/hte_clkrst.sv",

@@ -82,6 +82,9 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HTE_FLOW)/scripts/port_registers.tcl
+export PRE_RESIZE_TCL = $(HTE_FLOW)/scripts/pre_resize.tcl
+export POST_RESIZE_TCL = $(HTE_FLOW)/scripts/post_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(HTE_FLOW)/scripts/global_place_post.tcl
 
 # The placement improver finds site alignment faults in a legal placement among the cut rows

@@ -12,7 +12,7 @@ set_case_analysis 0 [get_ports smp_valid]
 
 # The port registers' test clock muxes pass their group clocks. Their smp_clk inputs are cut
 # too, because check_setup ignores case analysis and would see two clocks on every port register.
-set_disable_timing -from A0 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux.u_cell]
+set_disable_timing -from A0 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]
 
 # sample port
 set sample_inputs [get_ports {smp_valid smp_data[*]}]

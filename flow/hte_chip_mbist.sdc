@@ -17,7 +17,7 @@ set_output_delay -clock smp_clk -min 0.0 [get_ports smp_ready]
 
 # The port registers' test clock muxes pass smp_clk. Their group clock inputs are cut too,
 # because check_setup ignores case analysis and would see two clocks on every port register.
-set_disable_timing -from A1 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux.u_cell]
+set_disable_timing -from A1 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]
 
 # output port
 # The echo on out_clk must also leave within the port's budget of its smp_clk edge.

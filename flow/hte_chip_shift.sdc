@@ -27,7 +27,7 @@ set_case_analysis 1 [get_ports rst_n]
 
 # The port registers' test clock muxes pass their group clocks. Their smp_clk inputs are cut
 # too, because check_setup ignores case analysis and would see two clocks on every port register.
-set_disable_timing -from A0 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux.u_cell]
+set_disable_timing -from A0 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]
 
 # scan chains, two per group on smp_data[7:0] and out_data[7:0]
 for {set chain 0} {$chain < 8} {incr chain} {

@@ -13,6 +13,10 @@ module hte_clkrst
   output logic [3:0]       clk_group,
   output logic             smp_clk_in,
   output logic             smp_clk_out,
+  output logic             smp_clk_in_port,
+  output logic             smp_clk_ready,
+  output logic             smp_clk_out_port,
+  output logic             smp_clk_east,
   output logic             core_rst_n,
   output logic             smp_rst_n
 );
@@ -90,11 +94,44 @@ module hte_clkrst
     .clk    (smp_clk_in)
   );
 
+  // smp_clk enters at the south end of the west edge. The egress and the forwarded out_clk sit
+  // on the east edge, so their branch leaves through a kept buffer beside the clock pad and
+  // gets a trunk of its own; the west branches stay short.
+  hte_clkbuf u_egress_clock_root (
+    .clk_in  (smp_clk),
+    .clk_out (smp_clk_east)
+  );
+
   hte_clkmux u_egress_clock_mux (
-    .clk_0  (smp_clk),
+    .clk_0  (smp_clk_east),
     .clk_1  (clk_group[3]),
     .select (test_mode),
     .clk    (smp_clk_out)
+  );
+
+  // The port registers beside the pads take smp_clk on branches of their own, so that their
+  // clock arrives close to the pads' data: one for the ingest's input registers, one for the
+  // smp_ready register alone (an offset register, next to its pad and the clock pad) and one
+  // for the egress's output registers. In test mode each follows its unit's group clock.
+  hte_clkmux u_ingest_clock_mux_port (
+    .clk_0  (smp_clk),
+    .clk_1  (clk_group[2]),
+    .select (test_mode),
+    .clk    (smp_clk_in_port)
+  );
+
+  hte_clkmux u_ingest_clock_mux_ready (
+    .clk_0  (smp_clk),
+    .clk_1  (clk_group[2]),
+    .select (test_mode),
+    .clk    (smp_clk_ready)
+  );
+
+  hte_clkmux u_egress_clock_mux_port (
+    .clk_0  (smp_clk_east),
+    .clk_1  (clk_group[3]),
+    .select (test_mode),
+    .clk    (smp_clk_out_port)
   );
 
 endmodule

@@ -47,6 +47,10 @@ module hte_core
   logic [3:0]             clk_group;
   logic                   smp_clk_in;
   logic                   smp_clk_out;
+  logic                   smp_clk_in_port;
+  logic                   smp_clk_ready;
+  logic                   smp_clk_out_port;
+  logic                   smp_clk_east;
   logic                   core_rst_n;
   logic                   smp_rst_n;
   logic                   tap_test_mode;
@@ -197,6 +201,10 @@ module hte_core
     .clk_group     (clk_group),
     .smp_clk_in    (smp_clk_in),
     .smp_clk_out   (smp_clk_out),
+    .smp_clk_in_port  (smp_clk_in_port),
+    .smp_clk_ready    (smp_clk_ready),
+    .smp_clk_out_port (smp_clk_out_port),
+    .smp_clk_east     (smp_clk_east),
     .core_rst_n    (core_rst_n),
     .smp_rst_n     (smp_rst_n)
   );
@@ -206,6 +214,8 @@ module hte_core
     .clk            (clk_group[2]),
     .rst_n          (core_rst_n),
     .smp_clk        (smp_clk_in),
+    .smp_clk_port   (smp_clk_in_port),
+    .smp_clk_ready  (smp_clk_ready),
     .smp_rst_n      (smp_rst_n),
     .soft_reset     (soft_reset),
     .mbist_hold     (mbist_running),
@@ -399,6 +409,7 @@ module hte_core
     .clk             (clk_group[3]),
     .rst_n           (core_rst_n),
     .smp_clk         (smp_clk_out),
+    .smp_clk_port    (smp_clk_out_port),
     .smp_rst_n       (smp_rst_n),
     .soft_reset      (soft_reset),
     .mbist_hold      (mbist_running),
@@ -516,7 +527,7 @@ module hte_core
   assign spi_miso = extest ? boundary_update[CELL_SPI_MISO] : spi_miso_func;
 
   hte_clkmux u_out_clock_mux (
-    .clk_0  (smp_clk),
+    .clk_0  (smp_clk_east),
     .clk_1  (boundary_update[CELL_OUT_CLK]),
     .select (extest),
     .clk    (out_clk)

@@ -4,6 +4,7 @@ module hte_egress
   input  logic        clk,
   input  logic        rst_n,
   input  logic        smp_clk,
+  input  logic        smp_clk_port,   // smp_clk on the output registers' own branch
   input  logic        smp_rst_n,
   input  logic        soft_reset,
   input  logic        mbist_hold,
@@ -130,14 +131,14 @@ module hte_egress
   // output registers
   assign pop = ~smp_clear & ~fifo_empty;
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  always_ff @(posedge smp_clk_port or negedge smp_rst_n) begin
     if (!smp_rst_n)
       out_valid <= 1'b0;
     else
       out_valid <= pop;
   end
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  always_ff @(posedge smp_clk_port or negedge smp_rst_n) begin
     if (!smp_rst_n)
       out_data <= '0;
     else if (pop)

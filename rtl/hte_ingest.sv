@@ -2,6 +2,8 @@ module hte_ingest (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        smp_clk,
+  input  logic        smp_clk_port,   // smp_clk on the port registers' own branch
+  input  logic        smp_clk_ready,  // smp_clk on the smp_ready register's own branch
   input  logic        smp_rst_n,
   input  logic        soft_reset,
   input  logic        mbist_hold,
@@ -104,7 +106,7 @@ module hte_ingest (
   logic        port_ready;
   logic        port_take;
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  always_ff @(posedge smp_clk_port or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       port_valid <= 1'b0;
       port_ready <= 1'b0;
@@ -114,7 +116,7 @@ module hte_ingest (
     end
   end
 
-  always_ff @(posedge smp_clk) begin
+  always_ff @(posedge smp_clk_port) begin
     port_data <= smp_data;
   end
 
@@ -126,7 +128,7 @@ module hte_ingest (
 
   assign committed = {1'b0, fifo_level} + {5'd0, port_take} + {5'd0, smp_valid & smp_ready};
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  always_ff @(posedge smp_clk_ready or negedge smp_rst_n) begin
     if (!smp_rst_n)
       smp_ready <= 1'b0;
     else

@@ -54,7 +54,7 @@ def source(netlist, net, through=()):
 
 
 def flop_group(netlist, flop):
-    clock_muxes = (r"u_core\.u_clkrst\.u_(ingest|egress)_clock_mux\.u_cell",)
+    clock_muxes = (r"u_core\.u_clkrst\.u_(ingest|egress)_clock_mux(_port|_ready)?\.u_cell",)
     instance, pin, parity, _ = source(netlist, netlist.pin_net(flop, "CLK"), clock_muxes)
     match = re.fullmatch(r"u_core\.u_clkrst\.u_gate_(\d)\.u_cell", instance or "")
     if not match or pin != "GCLK":

@@ -17,7 +17,7 @@ CASE_RTL = [
     "rtl/hte_pkg.sv", "rtl/hte_pads.sv", "rtl/hte_pad_in.sv", "rtl/hte_pad_out.sv",
     "rtl/hte_pad_vdd.sv", "rtl/hte_pad_vss.sv", "rtl/hte_pad_iovdd.sv", "rtl/hte_pad_iovss.sv",
     "rtl/hte_tap.sv", "rtl/hte_sync.sv", "rtl/hte_clkrst.sv", "rtl/hte_clkgate.sv",
-    "rtl/hte_clkmux.sv", "rtl/hte_rst_sync.sv", "rtl/hte_scan_port.sv",
+    "rtl/hte_clkmux.sv", "rtl/hte_clkbuf.sv", "rtl/hte_rst_sync.sv", "rtl/hte_scan_port.sv",
     "tests/cases/scan_small/scan_case_core.sv", "tests/cases/scan_small/scan_case_chip.sv",
 ]
 
@@ -111,9 +111,13 @@ def test_xcheck_passes_on_small_netlist(case_netlist, tmp_path):
 
 def test_xcheck_fails_on_cut_reset(case_netlist, tmp_path):
     text = case_netlist.read_text()
-    state_flop = re.search(r"sg13g2_dfrbpq_1 \\(u_core\.u_tap\.state\S*) ", text).group(1)
+    # every TAP state flop loses its reset, so the state and tdo stay unknown
+    state_flops = re.findall(r"sg13g2_dfrbpq_1 \\(u_core\.u_tap\.state\S*) ", text)
+    assert state_flops
+    for state_flop in state_flops:
+        text = rewire(text, state_flop, "RESET_B", "1'b1")
     broken = tmp_path / "hte_chip_no_reset.v"
-    broken.write_text(rewire(text, state_flop, "RESET_B", "1'b1"))
+    broken.write_text(text)
     result = run_script("xcheck_sim.py", broken, "--work", tmp_path, "--cycles", 300)
     assert result.returncode == 1
     assert "error: tdo is X or Z" in result.stdout

@@ -32,7 +32,7 @@ def sram_models():
 
 BENCHES = {
     "clkrst": [RTL / "hte_pkg.sv", RTL / "hte_clkrst.sv", RTL / "hte_rst_sync.sv",
-               RTL / "hte_clkgate.sv", RTL / "hte_clkmux.sv"] + CELL_MODELS,
+               RTL / "hte_clkgate.sv", RTL / "hte_clkmux.sv", RTL / "hte_clkbuf.sv"] + CELL_MODELS,
     "spi": [RTL / "hte_sync.sv", RTL / "hte_spi.sv"],
     "tap": [RTL / "hte_pkg.sv", RTL / "hte_sync.sv", RTL / "hte_tap.sv"],
     "mbist": [RTL / "hte_pkg.sv", RTL / "hte_sync.sv", RTL / "hte_mbist.sv",
