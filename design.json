@@ -117,7 +117,8 @@
       "+test=idle_spi",
       "+test=tap",
       "+test=mbist",
-      "+test=scan_phase"
+      "+test=scan_phase",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -98,10 +98,12 @@ export HOLD_SLACK_MARGIN = 0.05
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HTE_FLOW)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(HTE_FLOW)/scripts/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(HTE_FLOW)/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HTE_FLOW)/scripts/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -17,6 +17,7 @@ module hte_clkrst
   output logic             smp_clk_ready,
   output logic             smp_clk_out_port,
   output logic             smp_clk_east,
+  output logic             smp_clk_observe,
   output logic             core_rst_n,
   output logic             smp_rst_n
 );
@@ -35,8 +36,21 @@ module hte_clkrst
     .rst_n_out (core_rst_n)
   );
 
+  // The smp_clk pad drives the smp_ready register alone and a kept buffer beside the pad,
+  // which roots every other branch, so that the smp_ready round trip from the clock pad to
+  // its output pad takes no tree.
+  logic smp_clk_tree;
+
+  hte_clkbuf u_smp_clock_root (
+    .clk_in  (smp_clk),
+    .clk_out (smp_clk_tree)
+  );
+
+  assign smp_clk_ready = smp_clk;
+  assign smp_clk_observe = smp_clk_tree;
+
   hte_rst_sync u_rst_sync_smp (
-    .clk       (smp_clk),
+    .clk       (smp_clk_tree),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_out (smp_rst_n)
@@ -88,7 +102,7 @@ module hte_clkrst
 
   // port clocks, taken from their group in test mode
   hte_clkmux u_ingest_clock_mux (
-    .clk_0  (smp_clk),
+    .clk_0  (smp_clk_tree),
     .clk_1  (clk_group[2]),
     .select (test_mode),
     .clk    (smp_clk_in)
@@ -98,7 +112,7 @@ module hte_clkrst
   // on the east edge, so their branch leaves through a kept buffer beside the clock pad and
   // gets a trunk of its own; the west branches stay short.
   hte_clkbuf u_egress_clock_root (
-    .clk_in  (smp_clk),
+    .clk_in  (smp_clk_tree),
     .clk_out (smp_clk_east)
   );
 
@@ -110,21 +124,13 @@ module hte_clkrst
   );
 
   // The port registers beside the pads take smp_clk on branches of their own, so that their
-  // clock arrives close to the pads' data: one for the ingest's input registers, one for the
-  // smp_ready register alone (an offset register, next to its pad and the clock pad) and one
-  // for the egress's output registers. In test mode each follows its unit's group clock.
+  // clock arrives close to the pads' data: one for the ingest's input registers and one for
+  // the egress's output registers. In test mode each follows its unit's group clock.
   hte_clkmux u_ingest_clock_mux_port (
-    .clk_0  (smp_clk),
+    .clk_0  (smp_clk_tree),
     .clk_1  (clk_group[2]),
     .select (test_mode),
     .clk    (smp_clk_in_port)
-  );
-
-  hte_clkmux u_ingest_clock_mux_ready (
-    .clk_0  (smp_clk),
-    .clk_1  (clk_group[2]),
-    .select (test_mode),
-    .clk    (smp_clk_ready)
   );
 
   hte_clkmux u_egress_clock_mux_port (

@@ -51,6 +51,7 @@ module hte_core
   logic                   smp_clk_ready;
   logic                   smp_clk_out_port;
   logic                   smp_clk_east;
+  logic                   smp_clk_observe;
   logic                   core_rst_n;
   logic                   smp_rst_n;
   logic                   tap_test_mode;
@@ -205,6 +206,7 @@ module hte_core
     .smp_clk_ready    (smp_clk_ready),
     .smp_clk_out_port (smp_clk_out_port),
     .smp_clk_east     (smp_clk_east),
+    .smp_clk_observe  (smp_clk_observe),
     .core_rst_n    (core_rst_n),
     .smp_rst_n     (smp_rst_n)
   );
@@ -514,9 +516,9 @@ module hte_core
   // boundary capture, inputs at the pad and outputs ahead of the EXTEST mux
   assign boundary_capture = {
     spi_sclk, spi_cs_n, spi_mosi, spi_miso_func,
-    out_data_system[15:8], out_valid_func, smp_clk, out_data_system[7:0],
+    out_data_system[15:8], out_valid_func, smp_clk_observe, out_data_system[7:0],
     smp_data[31:14],
-    smp_clk, smp_ready_func, smp_valid, smp_data[13:0], rst_n, core_clk
+    smp_clk_observe, smp_ready_func, smp_valid, smp_data[13:0], rst_n, core_clk
   };
 
   // output pads, driven from the boundary update stage under EXTEST

@@ -122,9 +122,18 @@ hold = { "u_core.u_test_mode.u_cell/X" = 0 }
 stage = "layout"
 reason = "Scan flops replace plain ones at the floorplan and chains are stitched after global placement; with test_mode low every scan enable is low, so the functional netlist is the synthesized one."
 
+# power and IR drop of the functional workload, or of the scan shift workload with
+# -D power_mode=shift -D power_run=test=scan_shift
+[vars]
+power_mode = "func"
+power_run = "test=workload"
+
+# both runs print the window as FIGURE power_start_ns and power_end_ns
 [power]
-mode = "func"
-workload = "test=workload"
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 # coverage exclusions: code that no legal input reaches
 [[coverage.exclude]]

@@ -165,6 +165,14 @@ module hte_tb;
     #(smp_period);
   endtask
 
+  // one rising edge from a stopped clock, which then rests low again
+  task automatic pulse_smp_clock();
+    smp_run = 1'b1;
+    @(posedge smp_clk);
+    smp_run = 1'b0;
+    #(smp_period);
+  endtask
+
   task automatic stop_core_clock();
     core_run = 1'b0;
     #(core_period);
@@ -237,6 +245,20 @@ module hte_tb;
 
   always @(negedge smp_ready)
     ready_falls++;
+
+  // smp_ready is clocked by the smp_clk pad in every mode, so apart from a reset
+  // it may change only at a rising smp_clk edge, whatever core_clk does
+  bit watch_ready;
+  realtime smp_rise;
+
+  always @(posedge smp_clk)
+    smp_rise = $realtime;
+
+  always @(smp_ready) begin
+    if (watch_ready && rst_n === 1'b1 && $realtime - smp_rise > 0.5)
+      error($sformatf("smp_ready changed to %b %0.1f ns after the last rising edge of smp_clk",
+                      smp_ready, $realtime - smp_rise));
+  end
 
   initial begin
     forever begin
@@ -447,6 +469,9 @@ module hte_tb;
   task automatic run_case(input string name);
     int max_cycles;
 
+    // power window of the sustained run
+    if (name == "workload")
+      $display("FIGURE power_start_ns %0.1f", $realtime);
     load_case(name);
     power_on();
     u_source.clear_counts();
@@ -465,6 +490,8 @@ module hte_tb;
     $display("FIGURE block_cycles %0d", max_cycles);
     if (name == "workload" || name == "budgets")
       $display("FIGURE ingest_stall_cycles %0d", u_source.stalls);
+    if (name == "workload")
+      $display("FIGURE power_end_ns %0.1f", $realtime);
   endtask
 
   // register map while idle
@@ -995,7 +1022,9 @@ module hte_tb;
       error($sformatf("output pads after EXTEST read 0x%05h", output_pins()));
     u_sink.expect_frames(0, 0);
 
-    section("SCAN_MODE clocks the port domain from the core clock");
+    // the clear handshake completes on core_clk edges alone, so the first smp_clk
+    // edge already finds the port logic ready
+    section("SCAN_MODE clocks the port logic from the core clock and smp_ready from smp_clk");
     stop_smp_clock();
     pulse_reset(40.0);
     #1000.0;
@@ -1003,10 +1032,22 @@ module hte_tb;
       error("smp_ready rose without smp_clk in functional mode");
     u_tap.load(IR_SCAN_MODE);
     u_tap.park();
+    watch_ready = 1'b1;
     wait_core(64);
-    if (smp_ready !== 1'b1)
-      error("smp_ready stayed low in SCAN_MODE with scan_en low and core_clk running");
+    if (smp_ready !== 1'b0)
+      error("smp_ready rose in SCAN_MODE with core_clk running and smp_clk stopped");
+    pulse_smp_clock();
+    if (smp_ready !== 1'b1) begin
+      error("smp_ready did not rise on the first smp_clk edge in SCAN_MODE with scan_en low and core_clk running");
+    end else begin
+      wait_core(64);
+      if (smp_ready !== 1'b1)
+        error("smp_ready fell in SCAN_MODE with scan_en low and smp_clk stopped");
+    end
     check_bypass("under SCAN_MODE");
+
+    // registers are undefined after test mode until rst_n is pulsed
+    watch_ready = 1'b0;
     u_tap.load(IR_BYPASS);
     pulse_reset(40.0);
     #1000.0;
@@ -1149,23 +1190,11 @@ module hte_tb;
   endtask
 
   // group g shifts on pad cycles 4m+g counted from the first core_clk edge
-  // with scan_en high, and smp_ready belongs to group 2
+  // with scan_en high
   // int' rounds to the nearest edge, so a change at an edge gets that edge's index
   realtime shift_origin;
   bit watch_phase;
   logic [7:0] previous_scan_out;
-
-  int ready_edge;
-
-  always @(smp_ready) begin
-    int edge_index;
-    if (watch_phase) begin
-      edge_index = int'(($realtime - shift_origin) / core_period);
-      ready_edge = edge_index;
-      if (edge_index % 4 != 2)
-        error($sformatf("smp_ready changed on shift edge %0d, which is not a group 2 edge", edge_index));
-    end
-  end
 
   // scan output c belongs to group c / 2
   always @(out_data[7:0]) begin
@@ -1180,7 +1209,6 @@ module hte_tb;
   end
 
   task automatic release_in_shift(input int shift_edges, input int capture_edges);
-    realtime risen;
     rst_n = 1'b0;
     #0.5;
     @(posedge core_clk);
@@ -1197,15 +1225,18 @@ module hte_tb;
     watch_phase = 1'b1;
     rst_n = 1'b1;
     u_source.pin(1'b1, 32'h0000_00FF);
-    risen = $realtime;
-    while (smp_ready !== 1'b1 && $realtime - risen < 64.0 * core_period)
-      @(posedge core_clk);
+    wait_core(64);
     #1.0;
+    if (smp_ready !== 1'b0)
+      error("smp_ready rose in shift with smp_clk stopped");
+
+    // the port logic has finished its clear handshake on group 2 shift edges
+    pulse_smp_clock();
     if (smp_ready !== 1'b1)
-      error("smp_ready did not rise within 64 shift edges");
+      error("smp_ready did not rise on the first smp_clk edge after 64 shift edges");
     else
-      $display("smp_ready rose on shift edge %0d after %0d shift and %0d capture edges in reset",
-               ready_edge, shift_edges, capture_edges);
+      $display("smp_ready rose on the first smp_clk edge after %0d shift and %0d capture edges in reset and 64 shift edges out of it",
+               shift_edges, capture_edges);
     wait_core(8);
     watch_phase = 1'b0;
     u_source.pin(1'b0, 32'h0000_00FF);
@@ -1218,19 +1249,32 @@ module hte_tb;
     section("test mode with the port clock stopped");
     stop_smp_clock();
     check_echo = 1'b0;
+    watch_ready = 1'b1;
     u_source.pin(1'b0, 32'h0000_00FF);
     u_tap.load(IR_SCAN_MODE);
     u_tap.park();
     core_period = 10.0;
     wait_core(4);
+    if (smp_ready !== 1'b1)
+      error("smp_ready fell when SCAN_MODE was loaded with smp_clk stopped");
 
-    section("capture: all groups clock together");
+    // rst_n reaches smp_ready directly in test mode, and the clear handshake
+    // then runs on the group clocks while smp_ready waits for smp_clk
+    section("capture: all groups clock together, smp_ready waits for smp_clk");
     pulse_reset(40.0);
     wait_core(64);
-    if (smp_ready !== 1'b1)
-      error("smp_ready did not rise in capture with scan_en low");
+    if (smp_ready !== 1'b0)
+      error("smp_ready rose in capture with smp_clk stopped");
+    pulse_smp_clock();
+    if (smp_ready !== 1'b1) begin
+      error("smp_ready did not rise on the first smp_clk edge in capture with scan_en low");
+    end else begin
+      wait_core(64);
+      if (smp_ready !== 1'b1)
+        error("smp_ready fell in capture with smp_clk stopped");
+    end
 
-    section("shift: only group 2 edges may move smp_ready");
+    section("shift: no core_clk edge moves smp_ready");
     release_in_shift(5, 3);
     release_in_shift(6, 1);
     release_in_shift(0, 2);
@@ -1239,6 +1283,7 @@ module hte_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.474;
     u_source.pin(1'b0, 32'h0000_0000);
+    watch_ready = 1'b0;
     u_tap.load(IR_BYPASS);
     u_tap.park();
     u_source.unpin();
@@ -1251,6 +1296,103 @@ module hte_tb;
     wait_frames(100.0);
   endtask
 
+  // the longest chain holds about 1,020 flip-flops and shifts on every fourth pad edge,
+  // so the fill passes every chain once before the measured window opens. shifting goes
+  // on past the window, so that a netlist run whose reset ended a few cycles later
+  // still measures shifting alone
+  localparam int FILL_EDGES = 5120;
+  localparam int MEASURE_EDGES = 20480;
+  localparam int TAIL_EDGES = 1024;
+
+  // egress outputs belong to group 3
+  bit watch_egress;
+  logic [8:0] previous_egress;
+
+  always @({out_valid, out_data[15:8]}) begin
+    int edge_index;
+    if (watch_egress) begin
+      edge_index = int'(($realtime - shift_origin) / core_period);
+      if ({out_valid, out_data[15:8]} !== previous_egress && edge_index % 4 != 3)
+        error($sformatf("out_valid or out_data[15:8] changed on shift edge %0d, which is not a group 3 edge", edge_index));
+    end
+    previous_egress = {out_valid, out_data[15:8]};
+  end
+
+  task automatic run_scan_shift();
+    logic [7:0] scan_in;
+    int group;
+
+    load_case("small");
+    power_on();
+
+    section("SCAN_MODE with the port clock stopped");
+    stop_smp_clock();
+    check_echo = 1'b0;
+    u_sink.drop_beats();
+    u_source.pin(1'b0, 32'h0000_0000);
+    u_tap.load(IR_SCAN_MODE);
+    u_tap.park();
+    core_period = 10.0;
+    wait_core(4);
+
+    // each chain's input changes 3 ns after its own group's edge, inside the 4 ns budget
+    section("shift random bits through every group");
+    @(posedge core_clk);
+    #3.0;
+    shift_origin = $realtime + core_period - 3.0;
+    previous_egress = {out_valid, out_data[15:8]};
+    watch_phase = 1'b1;
+    watch_ready = 1'b1;
+    watch_egress = 1'b1;
+    scan_in = 8'($urandom);
+    u_source.pin(1'b1, {24'd0, scan_in});
+    for (int edge_index = 0; edge_index < FILL_EDGES + MEASURE_EDGES + TAIL_EDGES; edge_index++) begin
+      @(posedge core_clk);
+      if (edge_index == FILL_EDGES)
+        $display("FIGURE power_start_ns %0.1f", $realtime);
+      if (edge_index == FILL_EDGES + MEASURE_EDGES)
+        $display("FIGURE power_end_ns %0.1f", $realtime);
+      #3.0;
+      group = edge_index % 4;
+      scan_in[2 * group +: 2] = 2'($urandom);
+      u_source.pin(1'b1, {24'd0, scan_in});
+    end
+    $display("scan_shift: %0d pad edges at %0.1f ns, %0d of them measured",
+             FILL_EDGES + MEASURE_EDGES + TAIL_EDGES, core_period, MEASURE_EDGES);
+    watch_phase = 1'b0;
+    watch_ready = 1'b0;
+    watch_egress = 1'b0;
+
+    // the TAP is not scanned, so it still holds SCAN_MODE
+    section("the TAP kept its state through the shift");
+    u_source.pin(1'b0, 32'h0000_0000);
+    check_bypass("after the shift");
+
+    section("back to functional mode");
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.474;
+    u_tap.load(IR_IDCODE);
+    check_idcode("after SCAN_MODE was left");
+    u_tap.park();
+    u_source.unpin();
+    smp_run = 1'b1;
+    wait_smp(2);
+    check_echo = 1'b1;
+    pulse_reset(40.0);
+    wait_ready(32, "reset after the shift");
+    spi_expect(REG_CTRL, 16'h0003, 16'h0001, "CTRL after the shift and reset");
+    spi_expect(REG_STATUS, 16'h000F, 16'h0000, "STATUS after the shift and reset");
+    for (logic [6:0] address = REG_BLOCKS_IN; address <= REG_STALL_CYCLES; address++)
+      spi_expect(address, 16'hFFFF, 16'h0000, "counter after the shift and reset");
+
+    section("blocks code correctly after the shift");
+    u_source.clear_counts();
+    send_blocks(0, blocks);
+    wait_frames(100.0);
+    wait_quiet(2000.0);
+    check_counters(0, blocks, 1'b1);
+  endtask
+
   initial begin
     errors = 0;
     rst_n = 1'b1;
@@ -1259,6 +1401,8 @@ module hte_tb;
     smp_period = 10.0;
     check_echo = 1'b1;
     watch_phase = 1'b0;
+    watch_ready = 1'b0;
+    watch_egress = 1'b0;
     watch_soft_reset = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.474;
@@ -1281,6 +1425,7 @@ module hte_tb;
       "tap": run_tap();
       "mbist": run_mbist();
       "scan_phase": run_scan_phase();
+      "scan_shift": run_scan_shift();
       default: error($sformatf("unknown test %s", test));
     endcase
     wait_quiet(1000.0);

@@ -11,9 +11,9 @@ write_db $::env(RESULTS_DIR)/3_3_place_gp_unstitched.odb
 
 # The placer's repair buffers join the grid here. The scan port buffers have served as the
 # stitch script's anchors, and repair may buffer the chain ends behind them from now on.
-# The clock root buffer stays kept.
+# The clock root buffers stay kept.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch] && ![string match *u_egress_clock_root* [$inst getName]]} {
+  if {[$inst isDoNotTouch] && ![string match *_clock_root.* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

@@ -6,9 +6,9 @@ if {[llength $anchors] != 11} {
 }
 set_dont_touch $anchors
 
-# The kept clock buffer that roots smp_clk's east branch must survive buffer removal too.
-set roots [get_cells -hierarchical -filter "ref_name == sg13g2_buf_1" {*u_egress_clock_root.u_cell}]
-if {[llength $roots] != 1} {
-  utl::error FLW 831 "expected 1 clock root buffer, found [llength $roots]"
+# The kept buffers that root smp_clk's branches must survive buffer removal too.
+set roots [get_cells -hierarchical -filter "ref_name == sg13g2_buf_1" {*u_*_clock_root.u_cell}]
+if {[llength $roots] != 2} {
+  utl::error FLW 831 "expected 2 clock root buffers, found [llength $roots]"
 }
 set_dont_touch $roots

@@ -132,3 +132,18 @@ foreach pair $pairs {
     $blockage setSoft
   }
 }
+
+# The west, south and east port strips hold the port registers, which port_registers.tcl
+# places beside their pads. Soft blockages keep the placer's other logic out: in run n it
+# filled these strips with SRAM drivers, capture registers and tie cells, whose nets then
+# crossed the macros and the row store, where only Metal5 runs and global routing overflowed.
+# The north strip stays open for the TAP, SPI and MBIST logic.
+set strip_dbu [expr {int($strip * $dbu)}]
+set north_y [expr {[$core yMax] - $strip_dbu}]
+foreach box [list \
+  [list [$core xMin] [$core yMin] [expr {[$core xMin] + $strip_dbu}] $north_y] \
+  [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $strip_dbu}]] \
+  [list [expr {[$core xMax] - $strip_dbu}] [$core yMin] [$core xMax] $north_y]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}

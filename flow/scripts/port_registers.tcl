@@ -102,10 +102,10 @@ foreach {pattern pad along depth} {
   u_core.u_ingest.smp_ready* smp_ready 0 0
   u_core.u_egress.out_valid* out_valid 0 0
   u_core.u_tap.tdo* tdo 0 0
-  u_core.u_clkrst.u_ingest_clock_mux_ready.u_cell smp_clk 0 0
-  u_core.u_clkrst.u_ingest_clock_mux_port.u_cell smp_clk 8 0
-  u_core.u_clkrst.u_ingest_clock_mux.u_cell smp_clk -8 0
-  u_core.u_clkrst.u_egress_clock_root.u_cell smp_clk 0 12
+  u_core.u_clkrst.u_smp_clock_root.u_cell smp_clk 0 0
+  u_core.u_clkrst.u_ingest_clock_mux_port.u_cell smp_clk 8 12
+  u_core.u_clkrst.u_ingest_clock_mux.u_cell smp_clk -8 12
+  u_core.u_clkrst.u_egress_clock_root.u_cell smp_clk 0 24
   u_core.u_out_clock_mux.u_cell out_clk 0 0
   u_core.u_clkrst.u_egress_clock_mux_port.u_cell out_clk 8 0
   u_core.u_clkrst.u_egress_clock_mux.u_cell out_clk -8 0

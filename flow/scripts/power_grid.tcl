@@ -47,15 +47,20 @@ foreach inst [$block getInsts] {
 # Turned macros have their stripes east-west, so upright TopMetal1 straps cross them with
 # stacked vias from Metal4. Each stack puts a Metal5 pad on every stripe it meets, and a
 # horizontal Metal5 track that meets one pad is lost over the whole macro: with straps every
-# 24 um, global routing saw no Metal5 capacity over these macros (run f). Two straps of each
-# net on a 191 um macro keep the pads to four columns; each stripe runs the macro's width in
-# Metal4 and draws little current, so it is fed from two points.
-define_pdn_grid -name sram_turned -macro -cells $masters -orient {R90 R270 MXR90 MYR90} \
-  -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram_turned -layer TopMetal1 -width 3.0 -spacing 10.0 -pitch 95.0 \
-  -offset 30.0
-add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
-add_pdn_connect -grid sram_turned -layers {TopMetal1 TopMetal2}
+# 24 um, global routing saw no Metal5 capacity over these macros (run f). One strap of each
+# net near each long edge serves, since the full stripes run the macro's width in Metal4 and
+# the short VDD! stripes lie within 38.8 um of the pin edge, which the near pair crosses.
+set wide_masters [lsearch -all -inline $masters *_512x64_*]
+set narrow_masters [lsearch -all -inline $masters *_256x32_*]
+foreach {name cells pitch} [list sram_turned_wide $wide_masters 160.0 \
+  sram_turned_narrow $narrow_masters 90.0] {
+  define_pdn_grid -name $name -macro -cells $cells -orient {R90 R270 MXR90 MYR90} \
+    -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid $name -layer TopMetal1 -width 3.0 -spacing 10.0 -pitch $pitch \
+    -offset 10.0
+  add_pdn_connect -grid $name -layers {Metal4 TopMetal1}
+  add_pdn_connect -grid $name -layers {TopMetal1 TopMetal2}
+}
 
 # Upright macros keep north-south stripes, crossed by horizontal Metal5 straps that the
 # core's TopMetal1 straps pick up.

@@ -1,7 +1,8 @@
 # scan flops in place of plain ones, ahead of the power grid
 # A mux-D scan flop has two more pins than its plain twin, so odb cannot swap the master in
 # place: each flop is rebuilt under its own name with the same nets. Flops of the TAP, the shift
-# phase counter and the reset synchronizers stay plain.
+# phase counter, the reset synchronizers and the smp_ready offset register, which the clock pad
+# drives directly, stay plain.
 
 set scan_block [ord::get_db_block]
 set scan_db [ord::get_db]
@@ -12,7 +13,7 @@ set scan_twin [dict create \
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
 
-set unscanned_patterns {*u_tap.* *u_tap/* *phase_reg* *u_rst_sync*}
+set unscanned_patterns {*u_tap.* *u_tap/* *phase_reg* *u_rst_sync* *u_ingest.smp_ready*}
 
 # scan enable from the core's own kept gate
 set scan_enable_net ""
