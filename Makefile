@@ -45,18 +45,36 @@ cases:
 	python3 -m model.gen_cases
 
 # back end stages
-synth floorplan place cts route:
+synth floorplan place cts:
 	$(ORFS) $@
 
-final:
-	$(ORFS) finish
+# global routing keeps FastRoute's Metal5 overflow over the turned SRAMs for the detailed
+# router to settle (flow/scripts/global_route_stage.tcl)
+route: $(RESULTS)/5_route.odb
 
-gds: final
+$(RESULTS)/5_route.odb:
+	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# seal ring and density fill on the flow's GDS; the sign-off reads this one
+gds: $(RESULTS)/hte_chip.gds
+
+$(RESULTS)/hte_chip.gds: $(RESULTS)/6_final.gds flow/scripts/seal_fill.py
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r flow/scripts/seal_fill.py -rd input=$< -rd output=$@ -rd topcell=hte_chip -rd threads=4
 
 # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-views: final
+views: gds
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/hte_chip.gds
+	cp $(RESULTS)/hte_chip.gds $(VIEWS)/hte_chip.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/hte_chip.v
 	cp flow/hte_chip_*.sdc $(VIEWS)/
 	for corner in slow typ fast; do \
@@ -67,7 +85,7 @@ views: final
 	cp build/signoff/hte_chip/parasitics/*.spef $(VIEWS)/
 
 # the whole sign-off: rebuild from the checkout, then the command and the project's own scripts
-signoff: final
+signoff: gds
 	signoff run signoff/hte_chip.toml -j 8
 	$(MAKE) own-checks
 

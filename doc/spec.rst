@@ -482,6 +482,12 @@ The SRAM area at ``LANES = 1`` is
 
 from the macros' LEF sizes, and each further lane adds a row store of 96,267 um\ :sup:`2`. At 52% utilization the core side is ``sqrt((A_cells + A_SRAM) / 0.52)``. The architecture assumed 30,000 cells and two lanes, which gave about 1.86 mm, or 0.61 mm\ :sup:`2` of standard cells at about 20 um\ :sup:`2` per cell. At the same average the 51,660 logic cells of ``LANES = 1`` would take about 1.04 mm\ :sup:`2` and need a side of about 2.03 mm. This is an estimate. The placed cell area of the synthesized netlist replaces it at RTL freeze and sets the core side and the pad ring, and the run that measures it is recorded under ``runs/``.
 
+The RTL is frozen at commit 55c296c. Its netlist, with scan flip-flops in place of plain ones and without the synthesis buffers, holds 871,420 um\ :sup:`2` of standard cells at the floorplan (``scripts/utilization.py`` on run p), so
+
+``side = sqrt((871,420 + 1,095,858) / 0.52) = 1,945 um``
+
+The core is 1,944 um a side (52.1% measured), snapped to the site grid, and the die is 2,646 um a side with its 84-pad ring. Later RTL changes need a reason from a report, a review or a failing test, and come as ECOs on the routed database.
+
 Each side of the die adds 337.5 um to the core: 70 um of seal ring, 70 um of bond pads, the 180 um pad cells and 17.5 um for the core ring. A 1.86 mm core gives a die of 2.54 mm a side after the core is snapped to the site grid, and a 2.03 mm core about 2.70 mm. The 21 pads of an edge take 1,680 um, so the pad ring has room for either.
 
 The tightest row across the core is the south one: the west strip, the lower sample pair, the row store of lane 0, the MagSgn pair and the east strip. With 80 um channels it is ``60 + (191.34 + 80 + 191.34) + 702.83 + (191.34 + 80 + 191.34) + 60 = 1,748 um``, or 1,868 um with 20 um halos on both sides of each band, which exceeds a 1,860 um core by 8 um. The channels therefore take what the core side leaves:

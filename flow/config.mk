@@ -103,7 +103,6 @@ export POST_CTS_TCL = $(HTE_FLOW)/scripts/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(HTE_FLOW)/scripts/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(HTE_FLOW)/scripts/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/orfs/results/ihp-sg13g2/hte_chip/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/hte_chip/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/hte_chip/base/6_final.gds"
+gds = "build/orfs/results/ihp-sg13g2/hte_chip/base/hte_chip.gds"
 
 # the pads' Liberty at each corner
 [[corner]]

@@ -64,11 +64,11 @@ trans = pya.Region(top.begin_shapes_rec(layout.layer(26, 0)))
 no_metal_fill = pya.Region(top.begin_shapes_rec(layout.layer(160, 0)))
 
 
-def free_area(layers, clearance, keepout, depth):
+def free_area(layers, clearance, keepout, top_only=False):
     shapes = pya.RecursiveShapeIterator(layout, top, [layout.layer(*layer) for layer in layers])
     shapes.unselect_cells(block_cells)
-    if depth is not None:
-        shapes.max_depth = depth
+    if top_only:
+        shapes.max_depth = 0
     free = pya.Region()
     tiles = pya.TilingProcessor()
     tiles.input("shapes", shapes)
@@ -114,44 +114,49 @@ def fill(region, cell, pitch_x, pitch_y):
 
 
 # activ and gatpoly
-# A GatPoly bar crosses each Activ square with 0.2 um end caps, as in the kit's own fill.
-# Fill keeps 1.5 um from every cell outline, which covers the kit's spacings to Activ,
-# GatPoly, Cont, NWell and PWell:block inside the cells.
+# A GatPoly bar crosses each Activ tile with 0.2 um end caps, as in the kit's own fill, so
+# that both layers reach their density in the little room that the cells leave. Fill keeps
+# 1.5 um from every cell outline, which covers the kit's spacings to the Activ, GatPoly, Cont,
+# NWell and PWell:block inside the cells.
 front_end_layers = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (28, 0), (31, 0), (32, 0), (46, 21),
                     (1, 22), (5, 22), (1, 23), (5, 23)]
 front_end_keepout = cells.sized(um(1.5)) + trans.sized(um(1.1))
-front_end = free_area(front_end_layers, 1.5, front_end_keepout, 0)
+front_end = free_area(front_end_layers, 1.5, front_end_keepout, top_only=True)
 for name, pitch_x, pitch_y, activ, gatpoly in [
     ("large", 5.8, 5.6, (0.65, 0.3, 5.15, 5.3), (0.45, 0.9, 5.35, 4.7)),
     ("small", 3.2, 3.0, (0.65, 0.3, 2.55, 2.7), (0.45, 0.9, 2.75, 2.1)),
 ]:
-    tile = pattern(f"fill_activ_gatpoly_{name}", [((1, 22), activ), ((5, 22), gatpoly)])
+    tile = pattern(f"fill_Activ_GatPoly_{name}", [((1, 22), activ), ((5, 22), gatpoly)])
     front_end = fill(front_end, tile, pitch_x, pitch_y)
 
 # metal1 to metal5
 # Each layer gets large squares first and small ones in what is left, such as the gaps
-# between the Metal1 rails of filler cells.
+# between the Metal1 rails of filler cells. Metal2 to Metal5 fill keeps 0.8 um from wires,
+# not the rule's 0.42, because the extracted parasitics do not see it. Metal3 and Metal4
+# squares are smaller since the pads and SRAMs already hold much of those layers and the
+# global limit is 60%. Metal5 keeps large squares, because the SRAMs have none and an
+# 800 um window over the west band fell under 25% with smaller ones.
 metal_keepout = blocks.sized(um(1.0)) + trans.sized(um(1.0)) + no_metal_fill
-for number, clearance, large, small in [
-    (8, 0.42, (4.0, 5.2), (1.6, 2.2)),
-    (10, 0.8, (4.0, 5.2), (1.6, 2.2)),
-    (30, 0.8, (3.4, 5.2), (1.6, 2.2)),
-    (50, 0.8, (3.4, 5.2), (1.6, 2.2)),
-    (67, 0.8, (4.0, 5.2), (1.6, 2.2)),
+for name, number, clearance, large in [
+    ("Metal1", 8, 0.42, 4.0),
+    ("Metal2", 10, 0.8, 4.0),
+    ("Metal3", 30, 0.8, 3.4),
+    ("Metal4", 50, 0.8, 3.4),
+    ("Metal5", 67, 0.8, 4.0),
 ]:
     free = free_area([(number, 0), (number, 2), (number, 22), (number, 23), (number, 24)],
-                     clearance, metal_keepout, None)
-    for size, pitch in [large, small]:
+                     clearance, metal_keepout)
+    for size, pitch in [(large, 5.2), (1.6, 2.2)]:
         inset = (pitch - size) / 2
-        square = pattern(f"fill_{number}_{size}", [((number, 22), (inset, inset, inset + size, inset + size))])
+        square = pattern(f"fill_{name}_{size}", [((number, 22), (inset, inset, inset + size, inset + size))])
         free = fill(free, square, pitch, pitch)
 
 # topmetal1 and topmetal2
 top_metal_keepout = blocks.sized(um(3.0)) + trans.sized(um(4.9)) + no_metal_fill
-for number in [126, 134]:
+for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
     free = free_area([(number, 0), (number, 2), (number, 22), (number, 23), (number, 24)],
-                     3.0, top_metal_keepout, None)
-    square = pattern(f"fill_{number}", [((number, 22), (1.6, 1.6, 10.6, 10.6))])
+                     3.0, top_metal_keepout)
+    square = pattern(f"fill_{name}", [((number, 22), (1.6, 1.6, 10.6, 10.6))])
     fill(free, square, 12.2, 12.2)
 
 # fill shapes flat into the top cell
