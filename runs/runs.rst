@@ -77,3 +77,33 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r03_port_timing_and_route.rst
+   * - f
+     - 834b6e0 + port registers beside pads
+     - clock tree, global route stopped
+     - -3.44 (smp_ready)
+     - -12.9
+     - -
+     - 6,137 (3 iterations)
+     - -
+     - -
+     - r04_port_branches_and_strips.rst
+   * - n
+     - 3749ad8
+     - clock tree, global route stopped
+     - -1.19 (smp_ready)
+     - -1.42
+     - -
+     - 2,608 (3 iterations)
+     - -
+     - -
+     - r04_port_branches_and_strips.rst
+   * - p
+     - 55c296c
+     - clock tree
+     - -0.19
+     - -0.51
+     - -0.02
+     - 982 (10 iterations)
+     - -
+     - -
+     - r04_port_branches_and_strips.rst

@@ -102,9 +102,13 @@ def trace_chains(netlist):
         if len(groups) != 1:
             raise NetlistError(f"chain {chain} crosses groups {sorted(groups)}")
         for flop in flops:
-            instance, pin, parity, path = source(netlist, netlist.pin_net(flop, "SCE"))
-            if enable_cell not in path or parity:
+            _, _, _, path = source(netlist, netlist.pin_net(flop, "SCE"))
+            # only the inverters between the pin and the enable cell count
+            if enable_cell not in path:
                 raise NetlistError(f"chain {chain}: SCE of {flop} is not the scan enable")
+            inverted = sum(1 for cell in path[:path.index(enable_cell)] if INVERTER.fullmatch(netlist.cell(cell))) % 2
+            if inverted:
+                raise NetlistError(f"chain {chain}: SCE of {flop} takes the scan enable inverted")
         chains.append({"flops": flops, "hops": hops[:-1], "out": hops[-1], "group": groups.pop()})
 
     loose = sorted(scan_flops - on_chain)

@@ -12,5 +12,12 @@ view.set_config("text-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.load_layout(layout, options, True)
 view.max_hier()
+
+# the supply straps on TopMetal1 and TopMetal2 would hide the cells and wiring below
+layer = view.begin_layers()
+while not layer.at_end():
+    if "TopMetal" in layer.current().source or "TopMetal" in layer.current().name:
+        layer.current().visible = False
+    layer.next()
 view.zoom_fit()
 view.save_image(png, 1200, 1200)

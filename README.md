@@ -8,30 +8,33 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![placed layout after the clock tree, run b](runs/layout.png)
+![layout, run p](runs/layout.png)
 
-**Status: not signed off.** The design is synthesized, scan-stitched, placed and clock-tree
-synthesized at full size. Routing, the GDS and the whole sign-off run are open, and the
-port timing misses its budgets (see [Open items](#open-items)).
+**Status: not signed off.** The RTL is frozen at commit 55c296c. The design has been
+taken through scan insertion, placement, the clock tree and global routing at full size
+(run p); detailed routing, the GDS and the whole sign-off run are in progress or open (see
+[Open items](#open-items)).
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner with 5% OCV | core_clk WNS -0.27 ns after the clock tree, placement parasitics | run d, commit eb8623f |
-| sample port | 4.0 ns in, 4.5 ns out against the forwarded clocks | smp_clk WNS -2.07 ns (smp_ready), out_clk WNS -0.44 ns | run d, commit eb8623f |
-| block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload, commit 1a08447 |
-| ingest stalls in the sustained run | 0 | 0 | bench run workload, commit 1a08447 |
+| core clock | 118 MHz (8.474 ns), slow corner with 5% OCV | setup WNS -0.19 ns, TNS -0.51 ns after the clock tree, placement parasitics | run p, commit 55c296c |
+| sample port | 4.0 ns in, 4.5 ns out against the forwarded clocks | smp_ready +0.01 ns; no other port path below -0.19 ns | run p, commit 55c296c |
+| hold, fast corner | no violation | -0.02 ns after the clock tree | run p, commit 55c296c |
+| block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload, commit 55c296c |
+| ingest stalls in the sustained run | 0 | 0 | bench run workload, commit 55c296c |
 | cells | about 30,000, ceiling 60,000 | 51,660 logic cells after synthesis (LANES = 1) | runs/r01_lanes_count.rst |
-| core utilization | 52% | 52.0% at the floorplan | scripts/utilization.py on run l1 |
-| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | signoff coverage, commit 1a08447 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff mutants, commit 1a08447 |
-| scan | 8 chains, 2 per group | 8 chains of 597 to 1,017 flops | flow stitch report, run b |
+| core utilization | 52% | 52.1% at the floorplan (871,420 um2 of cells) | scripts/utilization.py on run p |
+| coverage | 90% lines and branches | 99.39% lines, 99.26% branches | signoff coverage, commit 55c296c |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff mutants, commit 55c296c |
+| scan | 8 chains, 2 per group | 8 chains, lengths within one flop in each group; shift simulation through all chains passes (6,853 flops, 25,819 bits) | stitch report and scripts/scan_shift_sim.py, run p after the clock tree |
+| no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py, run p after the clock tree |
 | clock insertion, skew | 3.5 ns, 0.6 ns | not measured on a routed tree | |
-| hold buffers | under 10% of cell area | not measured on a routed database | |
+| hold buffers | under 10% of cell area | 1,088 after the clock tree; share not measured on a routed database | run p |
 | static IR drop | 1.6% at workload power | not run | |
-| global routing | no overflow | overflow after 60 iterations | run d, runs/r03_port_timing_and_route.rst |
-| DRC, LVS | clean | no GDS yet | |
+| global routing | no overflow | 982 (Metal5 over the turned SRAMs, 10 iterations) | run p, runs/r04_port_branches_and_strips.rst |
+| DRC, LVS | clean | not run on a routed GDS | |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -53,7 +56,7 @@ lock,design,bench,coverage,mutants`, the flow through global placement, `signoff
 on the placed database and the floorplan check.
 
 Other targets: `make synth floorplan place cts route final` (flow stages, in `build/orfs`),
-`make views` (hand-off views), `make signoff` (rebuild from the checkout, then the whole
+`make gds` (seal ring and fill, `flow/scripts/seal_fill.py`), `make views` (hand-off views), `make signoff` (rebuild from the checkout, then the whole
 sign-off and the project's own checks), `make cases` (regenerate the bench vectors).
 
 `build/` is a scratch folder; link it to a folder under `/var/cache` to keep results between
@@ -80,11 +83,11 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
 - The size parameter is one lane, set from the first synthesis count (runs/r01_lanes_count.rst).
   The part therefore sizes two candidate planes per block and has nine SRAMs, not the ten of a
   two-lane part (design review D12).
-- Port timing: the port registers are not yet placed in the port strips, and hold repair on the
-  port clocks lengthens the input paths (runs/r02_first_place.rst).
-- Global routing overflowed with the first layer reserves; routing, GDS, DRC, LVS, extraction,
-  power and IR drop have not run.
+- Global routing keeps 982 units of overflow on Metal5 over the turned SRAMs, where each
+  stacked supply via takes the Metal5 tracks at its stripe (runs/r04_port_branches_and_strips.rst).
+  The project's own global route stage passes that route to the detailed router.
+- Detailed routing, the GDS with its seal ring and fill, DRC, LVS, extraction, power and IR
+  drop have not completed on this design; the shift-mode IR variant
+  (`-D power_mode=shift -D power_run=test=scan_shift`) has not run.
 - Scan groups are not within 15% of each other (D13), and two MBIST hazards are open (D16, D17).
-- The own checks `scripts/clock_report.py` and the hold-buffer share wait for a routed tree;
-  `scripts/scan_shift_sim.py` and `scripts/xcheck_sim.py` passed on the placed database of the
-  flow's first run.
+- The own checks `scripts/clock_report.py` and the hold-buffer share wait for a routed tree.
