@@ -107,3 +107,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r04_port_branches_and_strips.rst
+   * - x
+     - 55c296c
+     - detailed route (10 iterations), no antenna repair
+     - -
+     - -
+     - -
+     - 982 (10 iterations)
+     - 11 router markers
+     - -
+     - r05_detailed_route.rst

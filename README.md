@@ -8,11 +8,11 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![layout, run p](runs/layout.png)
+![routed layout, run x](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 55c296c. The design has been
 taken through scan insertion, placement, the clock tree and global routing at full size
-(run p); detailed routing, the GDS and the whole sign-off run are in progress or open (see
+(run p) and detailed routing (run x, 11 router markers left); the GDS and the whole sign-off run are open (see
 [Open items](#open-items)).
 
 ## Targets and results
@@ -34,6 +34,7 @@ taken through scan insertion, placement, the clock tree and global routing at fu
 | hold buffers | under 10% of cell area | 1,088 after the clock tree; share not measured on a routed database | run p |
 | static IR drop | 1.6% at workload power | not run | |
 | global routing | no overflow | 982 (Metal5 over the turned SRAMs, 10 iterations) | run p, runs/r04_port_branches_and_strips.rst |
+| detailed routing | no marker | 11 router markers (8 shorts, 3 spacing) after 10 iterations | run x, runs/r05_detailed_route.rst |
 | DRC, LVS | clean | not run on a routed GDS | |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
@@ -86,8 +87,8 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
 - Global routing keeps 982 units of overflow on Metal5 over the turned SRAMs, where each
   stacked supply via takes the Metal5 tracks at its stripe (runs/r04_port_branches_and_strips.rst).
   The project's own global route stage passes that route to the detailed router.
-- Detailed routing, the GDS with its seal ring and fill, DRC, LVS, extraction, power and IR
-  drop have not completed on this design; the shift-mode IR variant
+- Detailed routing leaves 11 markers and no antenna repair has run (run x); the GDS with its
+  seal ring and fill, DRC, LVS, extraction, power and IR drop have not run on it; the shift-mode IR variant
   (`-D power_mode=shift -D power_run=test=scan_shift`) has not run.
 - Scan groups are not within 15% of each other (D13), and two MBIST hazards are open (D16, D17).
 - The own checks `scripts/clock_report.py` and the hold-buffer share wait for a routed tree.
