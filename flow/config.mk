@@ -106,3 +106,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(HTE_FLOW)/scripts/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The route reaches about ten markers by its tenth iteration and then barely moves (run p);
+# the rest is left to an ECO on the routed database (runs/r05_detailed_route.rst).
+export DETAILED_ROUTE_END_ITERATION = 10
