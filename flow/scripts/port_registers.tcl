@@ -114,3 +114,5 @@ foreach {pattern pad along depth} {
   incr held
 }
 utl::info FLW 843 "held $held port cells beside their pads"
+
+source $::env(HTE_FLOW)/scripts/pin_cells.tcl

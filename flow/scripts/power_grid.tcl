@@ -34,6 +34,14 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 \
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
+# Metal5 straps join the TopMetal1 straps midway between the TopMetal2 straps. Metal5 runs
+# parallel to the Metal1 rails, so they form a grid of their own: in the core grid the
+# channel repair looks for Metal5 above every rail and fails (PDN-0179).
+define_pdn_grid -name core_metal5 -voltage_domains CORE
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch 75.6 -offset 51.4 \
+  -extend_to_core_ring
+add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
+
 # SRAM supply pins are Metal4 stripes across the macro, upright in R0.
 set block [ord::get_db_block]
 set masters {}
@@ -44,22 +52,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Turned macros have their stripes east-west, so upright TopMetal1 straps cross them with
-# stacked vias from Metal4. Each stack puts a Metal5 pad on every stripe it meets, and a
-# horizontal Metal5 track that meets one pad is lost over the whole macro: with straps every
-# 24 um, global routing saw no Metal5 capacity over these macros (run f). One strap of each
-# net near each long edge serves, since the full stripes run the macro's width in Metal4 and
-# the short VDD! stripes lie within 38.8 um of the pin edge, which the near pair crosses.
-set wide_masters [lsearch -all -inline $masters *_512x64_*]
-set narrow_masters [lsearch -all -inline $masters *_256x32_*]
-foreach {name cells pitch} [list sram_turned_wide $wide_masters 160.0 \
-  sram_turned_narrow $narrow_masters 90.0] {
+# Turned macros have their Metal4 stripes east-west, parallel to Metal5, so Metal5 straps lie
+# on top of them and take vias along their length. TopMetal1 straps across the stripes, as in
+# run m3, put a Metal5 landing on every stripe under the strap: with two columns of them near
+# each long edge, no horizontal Metal5 track crossed the macro, and global routing kept 1,030
+# overflows there (runs/r09). Laid on the stripes, the straps take about 14% of the Metal5
+# tracks over the macro and leave the rest free end to end. The stripes stand 11.24 um apart
+# in each half of the macro, and the two halves are offset from each other, so each half
+# gets its own four pairs, 44.96 um apart (offsets are to the strap centres).
+foreach {name cells upper} [list sram_turned_wide [lsearch -all -inline $masters *_512x64_*] 430.375 \
+  sram_turned_narrow [lsearch -all -inline $masters *_256x32_*] 242.375] {
   define_pdn_grid -name $name -macro -cells $cells -orient {R90 R270 MXR90 MYR90} \
     -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
-  add_pdn_stripe -grid $name -layer TopMetal1 -width 3.0 -spacing 10.0 -pitch $pitch \
-    -offset 10.0
-  add_pdn_connect -grid $name -layers {Metal4 TopMetal1}
-  add_pdn_connect -grid $name -layers {TopMetal1 TopMetal2}
+  foreach offset [list 5.665 $upper] {
+    add_pdn_stripe -grid $name -layer Metal5 -width 2.81 -spacing 2.81 -pitch 44.96 \
+      -offset $offset -number_of_straps 4 -starts_with POWER
+  }
+  add_pdn_connect -grid $name -layers {Metal4 Metal5}
+  add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
 }
 
 # Upright macros keep north-south stripes, crossed by horizontal Metal5 straps that the
