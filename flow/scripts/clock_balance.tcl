@@ -144,3 +144,59 @@ proc hte_balance_core_clock {} {
   }
   utl::info FLW 933 "clock_balance: $::hte_balance_cells delay cells"
 }
+
+# Balancing of smp_clk's port registers.
+#
+# smp_clk enters at the south end of the west edge. The ingest's port registers sit beside
+# their west pads and the egress's beside their east pads, at the end of a 2 mm trunk, so in
+# run m3 the east registers came 1.75 ns after the west ones at the slow corner and all 17 of
+# them stood more than 0.5 ns after the mean of the 50 port registers. The west branch gets
+# delay cells ahead of its port clock mux until every port register is within 0.3 ns of the
+# mean. (smp_ready and tdo are clocked apart, see [[timing.offset]] in the sign-off configuration.)
+proc hte_smp_port_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals [dict create west {} east {}]
+  foreach pin [all_registers -clock smp_clk -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match u_core.u_ingest.port_* $name]} {
+      dict lappend arrivals west [get_property $pin arrival_max_rise]
+    } elseif {[string match u_core.u_egress.out_* $name]} {
+      dict lappend arrivals east [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc hte_balance_smp_ports {} {
+  set block [ord::get_db_block]
+  set mux_pin [[$block findInst u_core.u_clkrst.u_ingest_clock_mux_port.u_cell] findITerm A0]
+  for {set round 1} {$round <= 12} {incr round} {
+    set arrivals [hte_smp_port_arrivals]
+    set all [concat [dict get $arrivals west] [dict get $arrivals east]]
+    if {[llength [dict get $arrivals west]] == 0 || [llength [dict get $arrivals east]] == 0} {
+      utl::error FLW 937 "clock_balance: smp_clk port registers not found"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    set west_max [tcl::mathfunc::max {*}[dict get $arrivals west]]
+    set west_min [tcl::mathfunc::min {*}[dict get $arrivals west]]
+    set east_max [tcl::mathfunc::max {*}[dict get $arrivals east]]
+    set east_min [tcl::mathfunc::min {*}[dict get $arrivals east]]
+    utl::info FLW 938 [format "clock_balance: smp_clk ports round %d, west %.3f to %.3f, east %.3f to %.3f, mean %.3f" \
+      $round $west_min $west_max $east_min $east_max $mean]
+    set deficit [expr {$east_max - $mean - 0.3}]
+    if {$deficit < 0.04 || $west_max + 0.1 > $east_max} {
+      break
+    }
+    # adding d to the west moves the mean by d times the west share
+    set share [expr {[llength [dict get $arrivals west]] / double([llength $all])}]
+    set needed [expr {$deficit / (1.0 - $share)}]
+    if {$needed > 0.7} {
+      set master sg13g2_dlygate4sd3_1
+    } elseif {$needed > 0.3} {
+      set master sg13g2_dlygate4sd1_1
+    } else {
+      set master sg13g2_buf_2
+    }
+    hte_insert_delay $mux_pin $master
+  }
+}

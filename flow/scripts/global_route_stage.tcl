@@ -1,9 +1,8 @@
-# Global routing in place of the flow's own stage, run with 'make run RUN_SCRIPT=...'.
-# The flow's stage ends with an incremental route that stops on any overflow. FastRoute sees no
-# Metal5 capacity in the global cells that hold a turned SRAM's stacked supply vias, although
-# the tracks between the vias are free, so the route keeps that overflow
-# (runs/r04_port_branches_and_strips.rst) and the detailed router, which sees the real tracks,
-# is the judge.
+# Global routing in place of the flow's own stage, run with 'make run RUN_SCRIPT=...', so that
+# repair runs on global-route parasitics. The route must end without overflow: the detailed
+# router starts from no other (the last incremental route and the antenna repair stop on overflow). With ten congestion iterations trial q1 kept 91
+# overflows at the supply-pin gap of the turned SRAMs, where FastRoute sees no Metal5 track
+# across the macro; with fifty it routed them round and ended at none (runs/r09).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -12,7 +11,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 10 -allow_congestion -verbose
+  -congestion_iterations 50 -allow_congestion -verbose
 
 # Design and timing repair on global route parasitics, as the flow's own stage does. Without it
 # (run m) the sign-off found the MBIST write-data bit's buffer chain, built at placement, at
@@ -32,7 +31,7 @@ estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 unset_path_exceptions -to [get_clocks out_clk]
 
 # Antennas are repaired here, on the global route, so that the detailed router routes the
@@ -40,7 +39,7 @@ unset_path_exceptions -to [get_clocks out_clk]
 # the diodes and their reroutes took run m from 4 router markers to 151 (150 shorts) over the
 # further rounds of ten iterations. (In run p this repair had not finished one iteration in 20 minutes: the
 # unbuffered scan enable net of 6,855 pins; it is buffered since run m.)
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -20,8 +20,13 @@ set_false_path -to [get_clocks out_clk]
 source $::env(HTE_FLOW)/scripts/clock_balance.tcl
 hte_gate_roots_beside_gates
 hte_balance_core_clock
+hte_balance_smp_ports
 
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 unset_path_exceptions -to [get_clocks out_clk]
+
+foreach inst $::hte_held_port_cells {
+  $inst setPlacementStatus PLACED
+}
