@@ -38,6 +38,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export VERILOG_FILES ?= $(HTE_ROOT)/rtl/hte_pkg.sv \
   $(filter-out %/hte_pkg.sv,$(sort $(wildcard $(HTE_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(HTE_FLOW)/scripts/synth_memories.tcl
 export SDC_FILE = $(HTE_FLOW)/hte_chip_func.sdc
 export HTE_SDC_FILE = $(SDC_FILE)
 export SYNTH_HIERARCHICAL = 0
