@@ -154,7 +154,7 @@ module hte_egress
   logic [10:0] beat_index;
   logic [10:0] beat_last;
   logic [8:0]  word_last;
-  logic [63:0] word;
+  logic [63:16] word;
   logic [1:0]  fetch_wait;
   logic        body_beat;
   logic        frame_end;
@@ -164,10 +164,12 @@ module hte_egress
                      & ((beat_index[1:0] != 2'd0) | (fetch_wait == 2'd0));
 
   always_comb begin
-    if (beat_index[1:0] == 2'd0)
-      body_data = ms_rd_data[15:0];
-    else
-      body_data = word[16*beat_index[1:0] +: 16];
+    case (beat_index[1:0])
+      2'd1: body_data = word[31:16];
+      2'd2: body_data = word[47:32];
+      2'd3: body_data = word[63:48];
+      default: body_data = ms_rd_data[15:0];
+    endcase
     if (beat_index == beat_last && frame_length[0])
       body_data[15:8] = 8'd0;
   end
@@ -263,9 +265,10 @@ module hte_egress
     end
   end
 
+  // the first beat of a word is sent straight from the read data, so only the other three are held
   always_ff @(posedge clk) begin
     if (body_beat && beat_index[1:0] == 2'd0)
-      word <= ms_rd_data;
+      word <= ms_rd_data[63:16];
   end
 
   // half release and frame counters

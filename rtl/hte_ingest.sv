@@ -226,7 +226,6 @@ module hte_ingest (
   logic [12:0] product_low;
   logic [12:0] product_high;
   logic [9:0]  width_m2;
-  logic [7:0]  height_m2;
   logic        rejected;
 
   assign width_m1 = header[9:0];
@@ -272,7 +271,8 @@ module hte_ingest (
   assign column1 = last_column0 ? 10'd0 : column + 10'd1;
   assign row1 = last_column0 ? row + 9'd1 : row;
   assign last_column1 = last_column0 ? (width_m1 == 10'd0) : (column == width_m2);
-  assign end1 = last_column1 & (last_column0 ? (row[7:0] == height_m2) : (row[7:0] == height_m1));
+  // end1 is only read when the first sample does not end its row, so both samples lie on one row
+  assign end1 = last_column1 & (row[7:0] == height_m1);
   assign complete1 = (slot0 == 2'd2) | last_column1;
 
   always_comb begin
@@ -348,7 +348,6 @@ module hte_ingest (
       product_low <= '0;
       product_high <= '0;
       width_m2 <= '0;
-      height_m2 <= '0;
       rejected <= 1'b0;
       column <= '0;
       row <= '0;
@@ -375,7 +374,6 @@ module hte_ingest (
           product_low <= groups * pair_rows[3:0];
           product_high <= groups * pair_rows[7:4];
           width_m2 <= width_m1 - 10'd1;
-          height_m2 <= height_m1 - 8'd1;
           state <= S_CHECK;
         end
         S_CHECK: begin
