@@ -234,7 +234,7 @@ In func mode gates 0 and 1 close while the lane stages behind them are idle (eve
 Port clocks
 ~~~~~~~~~~~
 
-smp_clk clocks the ingest's port side and the egress's output registers. ``out_clk`` is the smp_clk pad signal passed to the ``out_clk`` pad, so the output data travels with an echo of the clock that launched it. The smp_clk pad drives the ``smp_ready`` register alone and a kept buffer beside the pad, which roots the rest of the port domain on separate branches, each behind its own test clock mux. Beside the pad, two muxes feed the ingest's FIFO write side and its input registers, and a second kept buffer starts the trunk to the east edge. There, beside the ``out_clk`` pad, the trunk feeds the muxes of the egress's FIFO read side, its output registers and ``out_clk``. The input registers and the ``smp_ready`` register thus see a short branch from the pad rather than the latency of the whole domain's tree, which input hold and the ``smp_ready`` round trip cannot afford. The ``smp_ready`` flip-flop and the ``tdo`` flip-flop are offset registers in the timing setup, clocked from their pad clocks on branches of their own, because their round trips leave no room for a clock tree.
+smp_clk clocks the ingest's port side and the egress's output registers. ``out_clk`` is the smp_clk pad signal passed to the ``out_clk`` pad, so the output data travels with an echo of the clock that launched it. The smp_clk pad drives two cells beside it: the test clock mux of the ``smp_ready`` register, which feeds that register alone, and a kept buffer, which roots the rest of the port domain on separate branches, each behind its own test clock mux. Beside the pad, two muxes feed the ingest's FIFO write side and its input registers, and a second kept buffer starts the trunk to the east edge. There, beside the ``out_clk`` pad, the trunk feeds the muxes of the egress's FIFO read side, its output registers and ``out_clk``. The input registers and the ``smp_ready`` register thus see a short branch from the pad rather than the latency of the whole domain's tree, which input hold and the ``smp_ready`` round trip cannot afford. The ``smp_ready`` flip-flop and the ``tdo`` flip-flop are offset registers in the timing setup, clocked from their pad clocks on branches of their own with no clock buffer, because their round trips leave no room for a clock tree.
 
 Resets
 ------
@@ -400,7 +400,7 @@ March C- takes ten operations per word. A run therefore needs about ``10 x (6 x 
 Scan
 ----
 
-The TAP's SCAN_MODE instruction sets ``test_mode``. In test mode ``smp_valid`` is ``scan_en``, ``smp_data[7:0]`` are the eight scan inputs and ``out_data[7:0]`` the eight scan outputs. The port domain's flip-flops take their group's clock through a test clock mux, and all resets are taken from ``rst_n`` directly. The only unscanned registers are the TAP flip-flops, the shift phase counter, the first stages of the reset synchronizers and the ``smp_ready`` offset register. That register stays on the smp_clk pad in test mode, so it holds while smp_clk is stopped and loads from the group-2 port logic on the next rising smp_clk edge. Its value in shift mode follows the scan data and carries no meaning.
+The TAP's SCAN_MODE instruction sets ``test_mode``. In test mode ``smp_valid`` is ``scan_en``, ``smp_data[7:0]`` are the eight scan inputs and ``out_data[7:0]`` the eight scan outputs. Every flip-flop of the port domain, the ``smp_ready`` offset register included, takes its group's clock through a test clock mux, and all resets are taken from ``rst_n`` directly, so no register takes smp_clk in test mode. The only unscanned registers are the TAP flip-flops, the shift phase counter, the first stages of the reset synchronizers and the ``smp_ready`` register. ``smp_ready`` loads from the group-2 port logic at every group-2 clock edge. Its value in shift mode follows the scan data and carries no meaning, and in capture it is captured with group 2. Its pin is timed against ``shift_clk2`` in shift mode and against core_clk in capture.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +542,7 @@ At the slowest point of its table the 512x64 read leaves 0.96 ns for clock skew 
 Port paths
 ~~~~~~~~~~
 
-The ``smp_ready`` round trip runs from the smp_clk pad through the offset register to the 16 mA output pad into 5 pF. With an output delay of 4.5 ns and 0.3 ns uncertainty it must finish within 5.2 ns, and it is estimated at 4.4 to 5.0 ns. The data inputs have 10 - 4.0 - 0.3 = 5.7 ns from the pad to the port register in the strip. The ``out_clk`` echo has about -0.4 ns of hold at the fast corner from the difference between the pads' rise and fall delays, and small hold delays are added for it. Input hold with a minimum input delay of 0.0 ns takes about 1.7 ns of delay cells on each of the 34 port inputs.
+The ``smp_ready`` round trip runs from the smp_clk pad through the offset register's test clock mux and the register to the 16 mA output pad into 5 pF. With an output delay of 4.5 ns and 0.3 ns uncertainty it must finish within 5.2 ns, and it is estimated at 4.4 to 5.0 ns. The data inputs have 10 - 4.0 - 0.3 = 5.7 ns from the pad to the port register in the strip. The ``out_clk`` echo has about -0.4 ns of hold at the fast corner from the difference between the pads' rise and fall delays, and small hold delays are added for it. Input hold with a minimum input delay of 0.0 ns takes about 1.7 ns of delay cells on each of the 34 port inputs.
 
 IR drop
 ~~~~~~~

@@ -36,9 +36,10 @@ module hte_clkrst
     .rst_n_out (core_rst_n)
   );
 
-  // The smp_clk pad drives the smp_ready register alone and a kept buffer beside the pad,
-  // which roots every other branch, so that the smp_ready round trip from the clock pad to
-  // its output pad takes no tree.
+  // The smp_clk pad drives the smp_ready register's test clock mux and a kept buffer beside
+  // the pad, which roots every other branch, so that the smp_ready round trip from the clock
+  // pad to its output pad takes no tree. In test mode the register follows group 2 like the
+  // other port registers.
   logic smp_clk_tree;
 
   hte_clkbuf u_smp_clock_root (
@@ -46,7 +47,13 @@ module hte_clkrst
     .clk_out (smp_clk_tree)
   );
 
-  assign smp_clk_ready = smp_clk;
+  hte_clkmux u_ingest_clock_mux_ready (
+    .clk_0  (smp_clk),
+    .clk_1  (clk_group[2]),
+    .select (test_mode),
+    .clk    (smp_clk_ready)
+  );
+
   assign smp_clk_observe = smp_clk_tree;
 
   hte_rst_sync u_rst_sync_smp (

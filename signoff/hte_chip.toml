@@ -85,10 +85,9 @@ from = [
   "u_core.u_egress.u_fifo.wr_gray*",
   "u_core.u_egress.u_fifo.rd_gray*",
   "u_core.u_ingest.stall_gray*",
-  "u_core.u_ingest.u_fifo.rd_bin[4]",
-  "u_core.u_ingest.u_fifo.wr_bin[4]",
+  "u_core.u_*.u_fifo.*_bin[4]",
 ]
-reason = "Gray-coded FIFO pointers and stall count: one bit changes per source clock, and each reaches its two-flop synchronizer within 8 ns. A pointer's top bit is the same in Gray and binary code, and synthesis keeps one register for both (rd_bin[4], wr_bin[4])."
+reason = "Gray-coded FIFO pointers and stall count: one bit changes per source clock, and each reaches its two-flop synchronizer within 8 ns. A pointer's top bit is the same in Gray and binary code, and synthesis keeps one register for both under either name (the ingest's rd_bin[4] and, in some netlists, wr_bin[4])."
 
 [[crossing]]
 scheme = "synchroniser"
