@@ -73,18 +73,51 @@ $(RESULTS)/hte_chip.gds: $(RESULTS)/6_final.gds flow/scripts/seal_fill.py
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r flow/scripts/seal_fill.py -rd input=$< -rd output=$@ -rd topcell=hte_chip -rd threads=4
 
-# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-views: gds
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/hte_chip.gds $(VIEWS)/hte_chip.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/hte_chip.v
-	cp flow/hte_chip_*.sdc $(VIEWS)/
-	for corner in slow typ fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner; \
-	  cp $(RESULTS)/hte_chip_$$corner.lib $(VIEWS)/hte_chip_$$corner.lib; \
+# hand-off views of a finished run:
+#   make views VIEWS_FROM=<results folder> SPEF_DIR=<sign-off parasitics>
+VIEWS_FROM ?= $(RESULTS)
+SPEF_DIR ?= build/signoff/hte_chip/parasitics
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LIBS_slow_1p08V_125C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LIBS_typ_1p20V_25C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+# the kit's SRAM fast view is characterised at -55 C and stands in for -40 C
+LIBS_fast_1p32V_m40C = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIBS_slow_1p08V_125C LIBS_typ_1p20V_25C LIBS_fast_1p32V_m40C
+VIEWS_OPENROAD = openroad -no_splash -exit -threads 2 flow/scripts/views.tcl
+
+# Views are read from a finished run and rebuild nothing; the GDS is the one that make gds
+# sealed and filled, and the SPEF is the sign-off's extraction of the same database.
+views:
+	for file in $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/hte_chip.gds \
+	    $(foreach corner,$(VIEW_CORNERS),$(SPEF_DIR)/$(corner).spef); do \
+	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; \
 	done
-	cp $(RESULTS)/hte_chip.lef $(VIEWS)/hte_chip.lef
-	cp build/signoff/hte_chip/parasitics/*.spef $(VIEWS)/
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	cp $(VIEWS_FROM)/hte_chip.gds $(VIEWS)/hte_chip.gds
+	export VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS)/work
+	VIEWS_STEP=abstract VIEWS_LIBS="$(LIBS_slow_1p08V_125C)" $(VIEWS_OPENROAD) > $(VIEWS)/work/abstract.log 2>&1
+	for mode in func shift capture mbist; do \
+	  VIEWS_STEP=sdc VIEWS_MODE=$$mode VIEWS_LIBS="$(LIBS_slow_1p08V_125C)" \
+	    $(VIEWS_OPENROAD) > $(VIEWS)/work/sdc_$$mode.log 2>&1; \
+	done
+	# One session per corner: with several corners loaded, write_timing_model merges the
+	# clock-to-output times of all of them.
+	for corner in $(VIEW_CORNERS); do \
+	  libs=LIBS_$$corner; \
+	  cp $(SPEF_DIR)/$$corner.spef $(VIEWS)/hte_chip_$$corner.spef; \
+	  VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_LIBS="$${!libs}" \
+	    VIEWS_SPEF=$(VIEWS)/hte_chip_$$corner.spef $(VIEWS_OPENROAD) > $(VIEWS)/work/model_$$corner.log 2>&1; \
+	done
+	python3 scripts/check_views.py $(VIEWS) --table $(VIEWS)/hte_chip_port_timing.csv | tee $(VIEWS)/check.log
 
 # the whole sign-off: rebuild from the checkout, then the command and the project's own scripts
 signoff: gds
