@@ -11,7 +11,7 @@ REPORTS = build/orfs/reports/ihp-sg13g2/hte_chip/base
 VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
-        synth floorplan place cts route final gds views signoff own-checks cases clean
+        synth floorplan place cts route final gds views pad-map signoff own-checks cases clean
 
 # the test command: everything CI runs
 test ci:
@@ -74,8 +74,9 @@ $(RESULTS)/hte_chip.gds: $(RESULTS)/6_final.gds flow/scripts/seal_fill.py
 	  -r flow/scripts/seal_fill.py -rd input=$< -rd output=$@ -rd topcell=hte_chip -rd threads=4
 
 # hand-off views of a finished run:
-#   make views VIEWS_FROM=<results folder> SPEF_DIR=<sign-off parasitics>
+#   make views VIEWS_FROM=<results folder> SPEF_DIR=<sign-off parasitics> RUN_NAME=<run>
 VIEWS_FROM ?= $(RESULTS)
+RUN_NAME ?= a local build
 SPEF_DIR ?= build/signoff/hte_chip/parasitics
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -117,7 +118,14 @@ views:
 	  VIEWS_STEP=model VIEWS_CORNER=$$corner VIEWS_LIBS="$${!libs}" \
 	    VIEWS_SPEF=$(VIEWS)/hte_chip_$$corner.spef $(VIEWS_OPENROAD) > $(VIEWS)/work/model_$$corner.log 2>&1; \
 	done
+	$(MAKE) pad-map
 	python3 scripts/check_views.py $(VIEWS) --table $(VIEWS)/hte_chip_port_timing.csv | tee $(VIEWS)/check.log
+
+# pad map of the same run, into the documents and the view set
+pad-map:
+	mkdir -p $(VIEWS)
+	python3 scripts/pad_map.py --db $(VIEWS_FROM)/6_final.odb --run "$(RUN_NAME)" \
+	  --rst doc/pad_map.rst --csv $(VIEWS)/hte_chip_pads.csv
 
 # the whole sign-off: rebuild from the checkout, then the command and the project's own scripts
 signoff: gds

@@ -3,8 +3,8 @@ hte_chip integration notes
 
 hte_chip is a square die with 84 pads, 21 on each edge, a seal ring and fill. The die side is the core side plus 675 um (2.54 mm for a 1.86 mm core), and the core side follows from the cell area at RTL freeze. It keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
 
-Pad map
--------
+Pinout
+------
 
 Positions are counted counter-clockwise from the north-west corner: the west edge from north to south, the south edge from west to east, the east edge from south to north and the north edge from east to west. ``VDD``/``VSS`` are core supply pads and ``IOVDD``/``IOVSS`` I/O supply pads.
 
