@@ -1,12 +1,14 @@
 hte_chip integration notes
 ==========================
 
-hte_chip is a square die with 84 pads, 21 on each edge, a seal ring and fill. The die side is the core side plus 675 um (2.54 mm for a 1.86 mm core), and the core side follows from the cell area at RTL freeze. It keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
+hte_chip is a square die of 2,646 um a side with 84 pads, 21 on each edge, a seal ring and fill. The core is 1,944 um a side. The part keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
+
+The part is not signed off. The figures below come from run m3, the routed database of flow commit e26a6d5 and its sign-off, unless another run is named. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
 
 Pinout
 ------
 
-Positions are counted counter-clockwise from the north-west corner: the west edge from north to south, the south edge from west to east, the east edge from south to north and the north edge from east to west. ``VDD``/``VSS`` are core supply pads and ``IOVDD``/``IOVSS`` I/O supply pads.
+The pinout is that of the part that hte_chip replaces. Positions are counted counter-clockwise from the north-west corner: the west edge from north to south, the south edge from west to east, the east edge from south to north and the north edge from east to west. ``VDD``/``VSS`` are core supply pads and ``IOVDD``/``IOVSS`` I/O supply pads.
 
 .. list-table::
    :header-rows: 1
@@ -123,27 +125,42 @@ Positions are counted counter-clockwise from the north-west corner: the west edg
      - out_data[15]
      - VDD
 
-The pad instances in ``rtl/hte_pads.sv`` are named after their pins (``u_pad_smp_data_3``, ``u_pad_vdd_west``), and the floorplan places them by name in this order. The core supply enters through three pairs on the north edge and one pair on each other edge. Supply is therefore strongest on the north, while the lane draws its current in the centre and south of the core.
+The core supply enters through three pairs on the north edge and one pair on each other edge. Supply is therefore strongest on the north, while the lane draws its current in the centre and south of the core. Every ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pad must be bonded.
+
+Pad map
+-------
+
+The pad map is read from the final database by ``scripts/pad_map.py`` (``make pad-map``), which also checks it against the pinout above and against the port directions and edges of the interface reference. It is written to ``doc/pad_map.rst`` and, as ``hte_chip_pads.csv``, to the view set. X and Y give the centre of each 70 um bond pad in die coordinates, with the origin at the south-west corner of the die. The supply column names the nets of the pad's own supply pins. A signal pad's driver and receiver work in the I/O supply, and its core side in ``VDD``.
+
+.. include:: pad_map.rst
+
+Supplies and power-up
+---------------------
+
+The design needs no order between its two supplies, and the limits on supply ramps and order are those of the kit's I/O cells. Two pins must be held during power-up:
+
+* ``trst_n`` must be low while the supplies come up, because the TAP's instruction register decides ``test_mode`` and powers up unknown. A board that does not use the TAP ties ``trst_n`` low.
+* ``rst_n`` must be low until both supplies are within range and ``core_clk`` and ``smp_clk`` run.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 14 14 72
 
    * - Clock
      - Frequency
      - Source and use
    * - core_clk
      - 118 MHz
-     - board clock at the north-west corner pad. It runs the whole core, the SPI sampling and the MBIST. In scan it is the tester's shift clock (100 MHz) and capture clock (25 MHz).
+     - board clock at the north-west corner pad. It runs the whole core, the SPI sampling and the memory test. In scan test it is the tester's shift clock (100 MHz) and capture clock (25 MHz).
    * - smp_clk
      - 100 MHz
      - forwarded by the FPGA with the sample data. It clocks the sample port and the output registers.
    * - out_clk
      - 100 MHz
-     - an output, not a clock input. The part drives ``smp_clk`` back out on this pin with the output data, and the FPGA captures the output port with it.
+     - an output. The part passes ``smp_clk`` from its pad to this pad beside the output data, and the FPGA captures the output port with it.
    * - tck
      - up to 20 MHz
      - JTAG controller or tester
@@ -151,76 +168,299 @@ Clocks
      - up to 10 MHz
      - SPI master, usually the FPGA. It is sampled as data in core_clk and needs no phase relation to any clock.
 
-All clocks are mutually asynchronous, and the part makes no assumption about their phases. ``smp_clk`` must keep running while frames are being sent, because it also clocks the output port. The output port has no ready signal, so the FPGA must take a beat in every ``out_clk`` cycle in which ``out_valid`` is high. The board should route ``out_clk`` and ``out_data`` with matched lengths, since the output timing is specified against ``out_clk`` at the pins.
+All clocks are mutually asynchronous, and the part makes no assumption about their phases. ``smp_clk`` must keep running while frames are sent, because it also clocks the output port. The output port has no back-pressure, so the FPGA must take a beat in every ``out_clk`` cycle in which ``out_valid`` is high. The board should route ``out_clk`` and ``out_data`` with matched lengths, because the output timing holds between them at the pins.
 
 Reset sequence
 --------------
 
-1. Apply both supplies and start ``core_clk`` and ``smp_clk``.
-2. Hold ``rst_n`` low for at least 40 ns and ``trst_n`` low for at least 50 ns. ``trst_n`` must be low at power-up, because the instruction register decides ``test_mode`` and powers up unknown. A board that does not use the TAP ties ``trst_n`` low.
-3. Release ``rst_n``. The core domain leaves reset three ``core_clk`` edges later and the port domain three ``smp_clk`` edges later.
-4. Wait for ``smp_ready`` to rise, then send the first header.
+1. Apply both supplies with ``rst_n`` and ``trst_n`` low, and start ``core_clk`` and ``smp_clk``.
+2. Hold ``rst_n`` low for at least 40 ns and ``trst_n`` low for at least 50 ns (one TCK period).
+3. Release ``rst_n``. The core domain leaves reset on the third rising edge of ``core_clk`` and the port domain on the third rising edge of ``smp_clk``.
+4. Wait for ``smp_ready`` to rise, within 16 ``smp_clk`` cycles at the nominal frequencies, then send the first header.
 
-The SPI can be used from three ``core_clk`` edges after ``rst_n`` rises. A soft reset (write 0x0003 to CTRL, or 0x0002 with clock gating off) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. Note that a soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either.
+``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 3.7 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). The SPI can be used from the third rising ``core_clk`` edge after ``rst_n`` rises. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
 
-SPI use
--------
+Port timing
+-----------
 
-Frames are 24 bits in mode 0: a read bit, a 7-bit address and 16 data bits, most significant bit first. The register map and the frame timing are in the interface reference. A typical host does the following:
-
-* reads ID (0x00) after reset and expects 0x4854
-* reads STATUS (0x02) and waits for 0 before starting MBIST or changing modes
-* reads BLOCKS_IN, BLOCKS_OUT and REJECTED to account for blocks, and LAST_LENGTH and LAST_STATUS for the last frame
-* reads MAX_CYCLES and STALL_CYCLES to check that the block rate holds (at most 2,200 cycles and no stalls at the sustained rate)
-
-TAP use
--------
-
-The TAP follows IEEE 1149.1, with a 4-bit instruction register and the IDCODE 0x04854001. Its only departure is that ``tdo`` changes after rising TCK, so the next device or the tester must sample it on rising TCK. A standard JTAG controller that samples TDO on rising TCK sees the usual bit sequence. No BSDL file is supplied. One written for the part must give the boundary register length of 59, the cell order and instruction codes of the interface reference, and the rising-edge TDO.
-
-A memory BIST run is started by loading the MBIST instruction (0101) and scanning its 11-bit data register with bit 0 set. After about 0.33 ms at 118 MHz a second scan of the same register captures ``running`` 0, ``done`` 1 and the nine fail bits, which must all be 0. While the run lasts ``smp_ready`` is low and any block in flight is lost, so a run is started only while STATUS reads 0.
-
-Scan modes
-----------
-
-Scan test uses the TAP, ``core_clk``, ``rst_n``, ``smp_valid`` and 16 data pins. Loading SCAN_MODE (0100) sets ``test_mode``, which holds while the instruction is held. ``smp_valid`` then becomes ``scan_en``, ``smp_data[7:0]`` the scan inputs and ``out_data[7:0]`` the scan outputs, and all resets are taken straight from ``rst_n``.
+The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run m3, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 40 20 13 13 14
+
+   * - Figure (ns)
+     - Budget
+     - slow
+     - typ
+     - fast
+   * - ``smp_data``, ``smp_valid`` setup to rising ``smp_clk``
+     - at most 6.0
+     - 4.53
+     - 2.78
+     - 1.85
+   * - ``smp_data``, ``smp_valid`` hold after rising ``smp_clk``
+     - at most 0.0
+     - -1.83
+     - -1.02
+     - -0.61
+   * - rising ``smp_clk`` to ``smp_ready``, latest
+     - at most 5.5
+     - 4.53
+     - 2.75
+     - 1.90
+   * - rising ``smp_clk`` to ``smp_ready``, earliest
+     - at least 0.0
+     - 4.34
+     - 2.44
+     - 1.59
+   * - rising ``smp_clk`` to rising ``out_clk``
+     -
+     - 7.36 to 7.47
+     - 4.47 to 4.56
+     - 2.98 to 3.04
+   * - rising ``smp_clk`` to ``out_data``, ``out_valid``
+     -
+     - 8.37 to 9.37
+     - 4.91 to 5.78
+     - 3.16 to 3.88
+   * - rising ``out_clk`` to ``out_data``, ``out_valid``, latest
+     - at most 5.5
+     - 2.01
+     - 1.31
+     - 0.90
+   * - rising ``out_clk`` to ``out_data``, ``out_valid``, earliest
+     - at least 0.0
+     - 0.90
+     - 0.36
+     - 0.12
+   * - ``tms``, ``tdi`` setup to rising ``tck``
+     - at most 30.0
+     - 7.78
+     - 4.46
+     - 2.64
+   * - ``tms``, ``tdi`` hold after rising ``tck``
+     - at most 0.0
+     - -2.04
+     - -1.15
+     - -0.68
+   * - rising ``tck`` to ``tdo``, latest
+     - at most 30.0
+     - 5.41
+     - 3.36
+     - 2.35
+   * - rising ``tck`` to ``tdo``, earliest (TDO hold)
+     -
+     - 5.07
+     - 2.95
+     - 1.97
+
+The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.12 to 2.01 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
+
+The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 1.97 ns, the earliest ``tdo`` change at the fast corner.
+
+The models also carry arcs that the board does not need. ``smp_data[0]`` to ``smp_data[3]``, ``smp_data[6]`` and ``smp_data[7]`` have checks against ``core_clk``, which are their scan-input paths to the first flip-flop of a chain, timed in the functional view although ``scan_en`` is low there. ``spi_cs_n``, ``spi_mosi`` and ``spi_miso`` are timed against ``core_clk``, which samples them. The SPI timing at the pins is the table of the interface reference (SPI port, Timing), and ``rst_n`` has only its minimum length.
+
+SPI registers
+-------------
+
+Frames are 24 bits in SPI mode 0: a read bit, a 7-bit address and 16 data bits, most significant bit first. The frame format and timing are in the interface reference (SPI port, Frames and Timing), and the register map in the same section (Registers). A host typically:
+
+* reads ID (0x00) after reset and expects 0x4854
+* reads STATUS (0x02) and waits for 0 before a memory test or a mode change
+* reads BLOCKS_IN, BLOCKS_OUT and REJECTED to account for blocks, and LAST_LENGTH and LAST_STATUS for the last frame
+* reads MAX_CYCLES and STALL_CYCLES to check that the block rate holds (at most 2,200 cycles and no stalls at the sustained rate)
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 14 14
 
    * - Mode
-     - core_clk
-     - Operation
+     - Workload
+     - Power
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - func
+     - testbench run ``workload``, typical corner
+     - 91.7 mW
+     - 0.54% (6.5 mV)
+     - 0.62% (7.4 mV)
+     - 1.6%
    * - shift
-     - 100 MHz
-     - ``scan_en`` high. Groups shift in turn, group 0 on the first pad cycle with ``scan_en`` high and group g on pad cycles ``4m + g``, so each chain shifts at 25 MHz.
-   * - capture
-     - 25 MHz
-     - ``scan_en`` low. All four groups capture on each pad edge.
+     - scan shift run on the final netlist
+     - not measured
+     - not measured
+     - not measured
+     - 1.6%
 
-There are eight chains, chains 2g and 2g+1 in group g, from ``smp_data[c]`` to ``out_data[c]``. A pattern needs four pad cycles per flip-flop of the longest chain. The chains are stitched after placement, and their lengths and members are written to the scan chain report of the flow. After scan test the part must be reset with ``rst_n`` before functional use. Memory BIST covers the SRAMs, which scan does not.
+In func mode the clock trees take 34.9 mW, the registers 26.5 mW, the logic 7.4 mW, the SRAMs 4.4 mW and the pads 18.6 mW, and leakage is 0.02 mW. The activity comes from a simulation without cell delays, so glitch power is left out. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. At 1.25 times the workload power the drops are 0.67% and 0.77% against the requirement of 2%. The shift workload is an open item. Capture and MBIST power were not measured.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the IDCODE 0x04854001. Its one departure is that ``tdo`` changes after rising TCK, so the next device or the tester must sample it on rising TCK. A standard JTAG controller that samples TDO on rising TCK sees the usual bit sequence. The instruction codes and the register lengths are in the interface reference (Test access port). No BSDL file is supplied. One written for the part must give the boundary register length of 59, the cell order and instruction codes of the interface reference, the output-only ``tdo`` pad and the rising-edge TDO.
+
+Memory test
+-----------
+
+The memory test runs March C- over the nine SRAMs at core speed and is started and read through the TAP.
+
+1. Make sure that the part is idle: STATUS (0x02) reads 0, no beat is offered and ``rst_n`` is high.
+2. Load the MBIST instruction (0101) and scan its 11-bit data register with bit 0 set. Update-DR starts the run.
+3. Wait at least 38,400 ``core_clk`` cycles (0.33 ms at 118 MHz).
+4. Scan the MBIST register again. A passing run captures ``running`` 0, ``done`` 1 and the nine fail bits at 0. Fail bit 0 to 3 are the sample SRAMs, 4 and 5 the MagSgn SRAMs, 6 and 7 the MEL/VLC SRAMs and 8 the row store.
+5. When the run ends the pipeline restarts empty, as after a soft reset, and ``smp_ready`` rises again. The run overwrites every SRAM.
+
+While the run lasts ``smp_ready`` is low, and any block in flight is lost. A start while a run is in progress is ignored, and ``rst_n`` stops a run and clears its result. Three open items bear on this procedure: a start request loaded while ``rst_n`` is low survives the reset, a soft reset during a run has no defined outcome, and the MBIST write data misses setup by 1.22 ns at the slow corner. Until they are closed, start a run only with ``rst_n`` high, never write CTRL during a run, and run ``core_clk`` at 100 MHz or below at the slow corner (scaled from run m3, this leaves about +0.26 ns on that path).
+
+Scan test
+---------
+
+Scan test uses the TAP, ``core_clk``, ``rst_n``, ``smp_valid`` and 16 data pins. The flip-flops fall into four groups, each on its own gated clock, and each group holds two chains.
+
+1. Reset the TAP (``trst_n`` low, or five rising ``tck`` edges with ``tms`` high) and load SCAN_MODE (0100). ``test_mode`` is set from the falling ``tck`` edge in Update-IR and stays set while the instruction is held, so the TAP must not pass through Test-Logic-Reset or Update-IR during the test.
+2. Hold ``rst_n`` high while shifting. In test mode every reset is taken from ``rst_n`` directly, so the tester can also use it as a reset input in capture.
+3. Shift with ``smp_valid`` (``scan_en``) high and ``core_clk`` at 100 MHz. The first rising edge with ``scan_en`` high shifts group 0, and group g shifts on edges ``4m + g`` from there, so each chain shifts at 25 MHz.
+4. Capture with ``scan_en`` low and one rising ``core_clk`` edge, which clocks all four groups. The capture edge must come at least 40 ns after the last shift edge. The next shift edge, which shifts group 0 again, should keep the same 40 ns.
+5. Shift out the captured values while the next pattern is shifted in.
+6. Load another instruction or pulse ``trst_n`` to leave test mode, then pulse ``rst_n`` before functional use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 22 32
+
+   * - Chain
+     - Group
+     - Scan input
+     - Scan output
+     - Flip-flops (run m3)
+   * - 0
+     - 0
+     - ``smp_data[0]``
+     - ``out_data[0]``
+     - 598
+   * - 1
+     - 0
+     - ``smp_data[1]``
+     - ``out_data[1]``
+     - 597
+   * - 2
+     - 1
+     - ``smp_data[2]``
+     - ``out_data[2]``
+     - 1,017
+   * - 3
+     - 1
+     - ``smp_data[3]``
+     - ``out_data[3]``
+     - 1,017
+   * - 4
+     - 2
+     - ``smp_data[4]``
+     - ``out_data[4]``
+     - 937
+   * - 5
+     - 2
+     - ``smp_data[5]``
+     - ``out_data[5]``
+     - 936
+   * - 6
+     - 3
+     - ``smp_data[6]``
+     - ``out_data[6]``
+     - 876
+   * - 7
+     - 3
+     - ``smp_data[7]``
+     - ``out_data[7]``
+     - 875
+
+The chains hold 6,853 flip-flops. A pattern takes four pad cycles per flip-flop of the longest chain, so a load with the 1,017-bit chains of group 1 takes 4,068 pad cycles (40.7 us at 100 MHz). Shorter chains are loaded with leading filler bits. A scan input may change 0.0 to 4.0 ns after a shift edge of its group and is taken at the group's next shift edge, four pad cycles later. A scan output changes after a shift edge of its group and is valid at least 4.5 ns before the group's next one. The chain members and their order are written by the flow to ``scan_chains.rpt`` in its reports folder, and ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a final database. Memory test covers the SRAMs, which scan does not.
 
 Hand-off views
 --------------
 
-``make views`` builds the views below from a clean checkout with the installed tools and collects them in ``build/views/``. They are build products and are not kept in the repository. ``make signoff`` rebuilds the design to GDS and runs the sign-off checks.
+``make views`` collects the views of a finished run in ``build/views``. It reads the final database, the GDS from ``make gds`` and the sign-off's extracted SPEF, and rebuilds nothing. ``VIEWS_FROM`` names the run's results folder, ``SPEF_DIR`` the sign-off's parasitics folder and ``RUN_NAME`` the run named in the pad map. The views are build products and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``hte_chip.gds``
      - final layout with seal ring and fill
-   * - LEF
-     - abstract of the die with its pads
-   * - Liberty
-     - timing model of the part at the slow, typical and fast corners
-   * - netlist
-     - final Verilog netlist, with scan chains and hold buffers
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints for the four modes (func, shift, capture, mbist)
+   * - ``hte_chip.lef``
+     - abstract of the die, 2,646 um square, with 68 pins on the 84 bond pads (TopMetal2) and every metal layer blocked inside the seal ring
+   * - ``hte_chip_<corner>.lib``
+     - timing model of the part at its pins in func mode for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - ``hte_chip.v``, ``hte_chip_pg.v``
+     - final netlist without and with supply pins, with the scan chains, hold buffers and antenna diodes and without fill, bond pads and pad-ring fillers
+   * - ``hte_chip_<corner>.spef``
+     - the sign-off's extraction of the final layout. The corners share one extraction, with capacitance scaled by 1.12, 1.0 and 0.88.
+   * - ``hte_chip_func.sdc`` and the shift, capture and mbist files
+     - each mode's constraints as the timer holds them on the final netlist
+   * - ``hte_chip_pads.csv``
+     - the pad map
+   * - ``hte_chip_port_timing.csv``
+     - every port figure of the check below at each corner, with the earliest clock-to-output
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own with only that corner loaded, because with several corners loaded the tool merges the clock-to-output times of all of them. It is written from the func constraints without the board driver, which would add its delay to every clock pin and input, and with ``out_clk`` as an echo of ``smp_clk``, so that ``out_clk`` has a clock-to-output arc from ``smp_clk`` like the data that it forwards. A model holds setup and hold against the capturing clock, the latest clock-to-output against a 1 to 15 pF load and the clock tree delays. It holds no earliest clock-to-output, no OCV and no clock uncertainty, and it models func mode only. The test modes are timed by their SDC files.
+
+``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run m3 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending``. The figures are those of run m3 with sign-off parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Item
+     - Figure
+     - Effect on integration
+   * - setup, func and mbist
+     - -1.22 ns at the slow corner on 35 endpoints (TNS -20.38 ns), the MBIST write-data bit to the SRAMs' ``BIST_DIN`` pins
+     - memory test at 118 MHz is not assured at the slow corner (see Memory test)
+   * - output hold, func
+     - -0.056 ns on ``out_valid`` and 8 more outputs at the fast corner with OCV; -0.014 ns on one internal endpoint
+     - the FPGA's capture of the output port needs a hold time below -0.06 ns at the pins until it is closed
+   * - shift and capture
+     - shift setup -1.82 ns (``smp_data[3]`` to its port register) and shift hold -0.49 ns on 20 scan hops at the fast corner; capture hold -2.37 ns (``smp_data[3]`` to a scan hop) and recovery -0.105 ns on 8 endpoints from ``rst_n`` at the slow corner
+     - scan test is not assured at the stated pad clocks and corners
+   * - clock trees
+     - ``core_clk`` insertion 3.717 ns and skew 0.742 ns at the slow corner against 3.5 ns and 0.6 ns; ``smp_clk`` port registers 1.15 ns apart against 0.5 ns; ``tck`` slew 899 ps on 16 boundary register clock pins (``scripts/clock_report.py`` and the sign-off)
+     - none at the pins beyond the figures of Port timing
+   * - electrical
+     - 228 pins over the slew limit (worst 3.85 ns at the ``tdo`` register) and 111 over the capacitance limit at the slow corner
+     - timing on those nets lies outside the kit's characterised limits
+   * - routing, antenna, LVS, DRC
+     - 9 Metal5 shorts, 51 nets over the antenna ratio (worst 261.9 against 200), 4 LVS shorts, 16 density markers (run m3's back-end and density decks)
+     - the GDS of run m3 is not fit for tape-out
+   * - crossings
+     - 13 capture-mode crossings into ``smp_ready`` not listed
+     - none in func mode
+   * - netlist simulation
+     - the final netlist fails bench run ``scan_phase`` (``out_data`` reads 0x0019 after reset in test mode)
+     - what ``out_data`` shows in test mode right after reset is not yet settled
+   * - equivalence
+     - 80 of 7,625 registers not matched to the RTL (merged by synthesis)
+     - none known
+   * - scan group balance
+     - 1,195, 2,034, 1,873 and 1,751 flip-flops against 15%
+     - test time is set by group 1 (chains of 1,017)
+   * - memory test rules
+     - a start request loaded while ``rst_n`` is low survives the reset; soft reset during a run is not defined; ports are not held idle for a cycle around a ``BIST_EN`` change
+     - see Memory test
+   * - shift workload power
+     - not measured, because netlist simulation holds ``test_mode`` at 0
+     - shift power and IR unknown
+   * - run record
+     - no whole run with ``--record`` yet
+     - none
