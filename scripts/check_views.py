@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the hand-off views with the tools that consume them and holds them to each other.
-
-OpenSTA reads the kit Liberty, the netlist, each corner's SPEF and the func SDC together and
-works out every port's setup, hold and clock-to-output as write_timing_model defines them.
-Each figure must match the part's Liberty model of that corner within the tolerance. KLayout
-reads the GDS and the LEF, which must agree on the top cell, the die box and the pins.
-"""
+"""Hand-off views read by the tools that consume them, and held to each other."""
 
 import argparse
 import csv
