@@ -1,7 +1,7 @@
 hte_chip design review
 ======================
 
-The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way, which gave findings D10 and D11, and the changes made after the first synthesis and placement gave D12 to D17. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
+The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way. They gave findings D10 and D11, the changes after the first synthesis and placement gave D12 to D17, and the first sign-off gave D18. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
 
 Findings
 --------
@@ -100,6 +100,12 @@ Findings
      - minor
      - Open: drop the request while the core domain is in reset, and let the engine ignore soft reset.
      - not yet covered
+
+   * - D18
+     - The MBIST engine drove every macro's BIST pins straight from its own bus registers. After routing, the write-data bit reached 576 ``BIST_DIN`` pins on nine SRAMs through a 15-stage buffer chain, and sign-off setup missed by 1.22 ns on 35 endpoints (TNS -20.38 ns) in func and mbist mode.
+     - serious
+     - Each wrapper registers the bus (``bist_en_q``, ``bist_men_q`` or ``bist_men_a_q`` and ``bist_men_b_q``, ``bist_wen_q``, ``bist_ren_q``, ``bist_addr_q``, ``bist_wdata_q``) and drives the macro's BIST pins from those flops alone, which are placed beside the macro. The engine delays the expected value by the same cycle.
+     - run ``mbist``, unit test ``tests/unit/mbist_tb.sv``, sign-off setup in func and mbist mode
 
 Checked and found sound
 -----------------------

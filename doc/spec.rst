@@ -393,7 +393,7 @@ After rising TCK the previous TDO bit stays valid for the output hold time of th
 Memory BIST
 -----------
 
-The MBIST engine (``hte_mbist``) runs March C- at core speed over the nine SRAMs, one at a time, through each wrapper's BIST port, in the order of the fail bits: the four sample SRAMs, the two MagSgn SRAMs, the two MEL/VLC SRAMs and the row store of each lane. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0). The data backgrounds are all zeros and all ones. Each wrapper's collar compares the word read in the previous cycle with the expected value and keeps a sticky fail bit. The TAP's MBIST instruction starts a run and reads back the running and done flags and one fail bit per SRAM. While the engine runs the coding pipeline is held as in a soft reset and ``smp_ready`` is low, so a run must only be started while the part is idle.
+The MBIST engine (``hte_mbist``) runs March C- at core speed over the nine SRAMs, one at a time, through each wrapper's BIST port, in the order of the fail bits: the four sample SRAMs, the two MagSgn SRAMs, the two MEL/VLC SRAMs and the row store of each lane. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0). The data backgrounds are all zeros and all ones. Each wrapper registers the engine's bus in flip-flops beside its macro (``bist_*_q``), which alone drive the macro's BIST pins, so a BIST operation reaches the macro one cycle after the engine issues it. The collar compares the word read in the previous cycle with the expected value, which the engine delays by the same cycle, and keeps a sticky fail bit. The TAP's MBIST instruction starts a run and reads back the running and done flags and one fail bit per SRAM. While the engine runs the coding pipeline is held as in a soft reset and ``smp_ready`` is low, so a run must only be started while the part is idle.
 
 March C- takes ten operations per word. A run therefore needs about ``10 x (6 x 512 + 3 x 256) = 38,400`` core cycles, which is 0.33 ms at 118 MHz.
 

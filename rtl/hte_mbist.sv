@@ -21,7 +21,7 @@ module hte_mbist
   input  logic [SRAMS-1:0] bist_fail
 );
 
-  localparam int DRAIN_CYCLES = 4;
+  localparam int DRAIN_CYCLES = 5;
 
   logic       request_sync;
   logic       request_previous;
@@ -39,6 +39,7 @@ module hte_mbist
   logic       at_end;
   logic [2:0] drain;
   logic       draining;
+  logic       wdata_delayed;
 
   // request from the TAP
   hte_sync u_sync_request (
@@ -134,6 +135,7 @@ module hte_mbist
       bist_ren <= 1'b0;
       bist_addr <= 9'd0;
       bist_wdata <= 1'b0;
+      wdata_delayed <= 1'b0;
       bist_expect <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
@@ -150,8 +152,10 @@ module hte_mbist
       bist_addr <= address;
       bist_wdata <= op_value;
 
-      // the collar compares one cycle after the read
-      bist_expect <= bist_wdata;
+      // the wrappers register the bus before the macro, and the collar compares one
+      // cycle after the macro's read
+      wdata_delayed <= bist_wdata;
+      bist_expect <= wdata_delayed;
     end
   end
 

@@ -23,13 +23,37 @@ module hte_sram_sp256x32 (
   output logic        bist_fail
 );
 
-  logic bist_men;
-  logic compare;
-  logic compare_word;
-  logic expect_word;
+  logic        bist_en_q;
+  logic        bist_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [7:0]  bist_addr_q;
+  logic        bist_wdata_q;
+  logic        compare;
+  logic        compare_word;
+  logic        expect_word;
   logic [31:0] read_word;
 
-  assign bist_men = bist_en & bist_sel;
+  // BIST port registers
+  // The engine's bus reaches every macro, so it is registered here and each macro's BIST
+  // pins are driven from flops placed beside it. The collar compares one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      bist_men_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+      bist_addr_q <= '0;
+      bist_wdata_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_men_q <= bist_en & bist_sel;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+      bist_addr_q <= bist_addr;
+      bist_wdata_q <= bist_wdata;
+    end
+  end
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -42,12 +66,12 @@ module hte_sram_sp256x32 (
     .A_DOUT      (rdata),
     .A_BM        (wmask),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  ({32{bist_wdata}}),
+    .A_BIST_EN   (bist_en_q),
+    .A_BIST_MEN  (bist_men_q),
+    .A_BIST_WEN  (bist_wen_q),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q),
+    .A_BIST_DIN  ({32{bist_wdata_q}}),
     .A_BIST_BM   ({32{1'b1}})
   );
 
@@ -65,7 +89,7 @@ module hte_sram_sp256x32 (
       expect_word <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
-      compare <= bist_men & bist_ren;
+      compare <= bist_men_q & bist_ren_q;
       compare_word <= compare;
       expect_word <= bist_expect;
       if (bist_clear)

@@ -24,14 +24,41 @@ module hte_sram_tp256x32 (
   output logic        bist_fail
 );
 
-  logic bist_men;
-  logic compare;
-  logic compare_word;
-  logic expect_word;
+  logic        bist_en_q;
+  logic        bist_men_a_q;
+  logic        bist_men_b_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [7:0]  bist_addr_q;
+  logic        bist_wdata_q;
+  logic        compare;
+  logic        compare_word;
+  logic        expect_word;
   logic [31:0] read_word;
   logic [31:0] unused_b_dout;
 
-  assign bist_men = bist_en & bist_sel;
+  // BIST port registers
+  // The engine's bus reaches every macro, so it is registered here and each macro's BIST
+  // pins are driven from flops placed beside it. The collar compares one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      bist_men_a_q <= 1'b0;
+      bist_men_b_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+      bist_addr_q <= '0;
+      bist_wdata_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_men_a_q <= bist_en & bist_sel & bist_ren;
+      bist_men_b_q <= bist_en & bist_sel & bist_wen;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+      bist_addr_q <= bist_addr;
+      bist_wdata_q <= bist_wdata;
+    end
+  end
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -44,11 +71,11 @@ module hte_sram_tp256x32 (
     .A_DOUT      (rd_data),
     .A_BM        (32'd0),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men & bist_ren),
+    .A_BIST_EN   (bist_en_q),
+    .A_BIST_MEN  (bist_men_a_q),
     .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
@@ -61,12 +88,12 @@ module hte_sram_tp256x32 (
     .B_DOUT      (unused_b_dout),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (bist_men & bist_wen),
-    .B_BIST_WEN  (bist_wen),
+    .B_BIST_EN   (bist_en_q),
+    .B_BIST_MEN  (bist_men_b_q),
+    .B_BIST_WEN  (bist_wen_q),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (bist_addr),
-    .B_BIST_DIN  ({32{bist_wdata}}),
+    .B_BIST_ADDR (bist_addr_q),
+    .B_BIST_DIN  ({32{bist_wdata_q}}),
     .B_BIST_BM   ({32{1'b1}})
   );
 
@@ -84,7 +111,7 @@ module hte_sram_tp256x32 (
       expect_word <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
-      compare <= bist_men & bist_ren;
+      compare <= bist_men_a_q;
       compare_word <= compare;
       expect_word <= bist_expect;
       if (bist_clear)
