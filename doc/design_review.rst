@@ -93,8 +93,8 @@ Findings
    * - D16
      - An MBIST start acknowledged during a sweep raises BIST_EN on a macro that was read in the previous cycle, and the macro's datasheet allows no access one cycle before or after BIST_EN changes. The same holds when the run ends.
      - minor
-     - Open: the engine must hold every port idle for a cycle on both sides of the change of BIST_EN.
-     - not yet covered
+     - A run starts with 32 cycles of settling with ``BIST_EN`` low while the pipeline is held, and keeps two cycles with no access on each side of every change of ``BIST_EN`` at the macros. The pipeline is released four cycles after ``BIST_EN`` falls at the engine.
+     - run ``mbist_enable`` (start and end of a run during traffic, every macro's enables checked around each change), unit test ``tests/unit/mbist_tb.sv``
    * - D17
      - A start request loaded through the TAP while ``rst_n`` is low survives the reset, so a memory test of 38,400 cycles starts when ``rst_n`` rises and ``smp_ready`` stays low far longer than the reset rule allows. A soft reset written during a memory test has two outcomes in the interface reference.
      - minor

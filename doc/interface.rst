@@ -401,7 +401,7 @@ MBIST register
    * - 8:0
      - fail bit of each SRAM, 1 if any compare of the last run failed: 0 to 3 sample h0 even, h0 odd, h1 even, h1 odd, 4 and 5 MagSgn h0 and h1, 6 and 7 MEL/VLC low and high, 8 row store of lane 0
 
-The status bits reach the TAP through two-stage synchronizers in ``tck``, so they are two TCK cycles late. A start request is held until the core domain acknowledges it, and a new start is taken only after that acknowledgement has cleared again, about six TCK cycles later. A full DR scan of the MBIST register takes longer than that. A start while a run is in progress is ignored. A run takes about 38,400 core_clk cycles.
+The status bits reach the TAP through two-stage synchronizers in ``tck``, so they are two TCK cycles late. A start request is held until the core domain acknowledges it, and a new start is taken only after that acknowledgement has cleared again, about six TCK cycles later. A full DR scan of the MBIST register takes longer than that. A start while a run is in progress is ignored. A run holds ``running`` at 1 for 38,440 core_clk cycles.
 
 Boundary register
 ~~~~~~~~~~~~~~~~~
@@ -503,11 +503,11 @@ Requests that meet
    * - SPI write of ``CTRL.soft_reset`` during a transfer
      - The coding pipeline is cleared. Beats taken since the last complete block are discarded, a frame on the output port is cut short, and the next beat taken is a header. Registers and counters keep their values.
    * - MBIST start while blocks are in flight
-     - The run wins. The pipeline is held cleared for the whole run, ``smp_ready`` stays 0, blocks in flight are lost, and a frame on the output port is cut short. SRAM contents are overwritten. Start a run only while STATUS reads 0.
+     - The run wins. The pipeline is held cleared for the whole run, ``smp_ready`` stays 0, blocks in flight are lost, and a frame on the output port is cut short. The BIST ports are enabled only after the pipeline has ended its SRAM accesses. SRAM contents are overwritten. Start a run only while STATUS reads 0.
    * - MBIST start while a run is in progress
      - Ignored. The run in progress continues.
    * - MBIST and functional access to one SRAM
-     - Cannot occur. The BIST port is used only while the pipeline is held, and the functional ports are idle then.
+     - Cannot occur. The BIST port is used only while the pipeline is held, and the functional ports are idle then. Every port of a macro is idle for two cycles on each side of a change of ``BIST_EN`` (see the specification, Memory BIST).
    * - ``rst_n`` during an MBIST run
      - The run stops and the fail bits are cleared. The MBIST register reads ``running`` 0 and ``done`` 0 until a new run is started.
    * - SPI write and a status update of one register

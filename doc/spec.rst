@@ -395,7 +395,40 @@ Memory BIST
 
 The MBIST engine (``hte_mbist``) runs March C- at core speed over the nine SRAMs, one at a time, through each wrapper's BIST port, in the order of the fail bits: the four sample SRAMs, the two MagSgn SRAMs, the two MEL/VLC SRAMs and the row store of each lane. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0). The data backgrounds are all zeros and all ones. Each wrapper registers the engine's bus in flip-flops beside its macro (``bist_*_q``), which alone drive the macro's BIST pins, so a BIST operation reaches the macro one cycle after the engine issues it. The collar compares the word read in the previous cycle with the expected value, which the engine delays by the same cycle, and keeps a sticky fail bit. The TAP's MBIST instruction starts a run and reads back the running and done flags and one fail bit per SRAM. While the engine runs the coding pipeline is held as in a soft reset and ``smp_ready`` is low, so a run must only be started while the part is idle.
 
-March C- takes ten operations per word. A run therefore needs about ``10 x (6 x 512 + 3 x 256) = 38,400`` core cycles, which is 0.33 ms at 118 MHz.
+The macros allow no read or write in the cycle before and the cycle after a change of ``BIST_EN``. A run therefore passes through five phases, and ``running`` is 1 from the start of the first to the end of the last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Phase
+     - Cycles
+     - ``BIST_EN``
+     - Purpose
+   * - settle
+     - 32
+     - 0
+     - the held pipeline ends its SRAM accesses, including a sweep cut short by the start (the lanes' flush length)
+   * - enter
+     - 2
+     - 1
+     - no access
+   * - test
+     - 38,400
+     - 1
+     - March C-
+   * - leave
+     - 2
+     - 1
+     - no access
+   * - exit
+     - 4
+     - 0
+     - no access, and the collars finish their last compares before ``done`` rises
+
+The wrapper stage delays ``BIST_EN`` and the BIST accesses alike. At every macro the functional and BIST enables of each port (``A_MEN``, ``A_BIST_MEN`` and, on the row store, ``B_MEN`` and ``B_BIST_MEN``) are thus all low on the two rising edges before and the two rising edges after each change of ``BIST_EN``. The pipeline resumes only after ``running`` falls, two cycles after the last change at the macros.
+
+March C- takes ten operations per word, ``10 x (6 x 512 + 3 x 256) = 38,400`` cycles, and a run holds ``running`` at 1 for 38,440 core cycles, which is 0.33 ms at 118 MHz.
 
 Scan
 ----

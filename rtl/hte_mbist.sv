@@ -21,8 +21,26 @@ module hte_mbist
   input  logic [SRAMS-1:0] bist_fail
 );
 
-  localparam int DRAIN_CYCLES = 5;
+  // A change of BIST_EN needs both ports of the macro idle on the edges around it. The
+  // engine waits for the lanes' flush length before it raises BIST_EN, so that a sweep cut
+  // short by the start has ended its SRAM accesses, and keeps two idle cycles on each
+  // side of every change at the macro. The exit also covers the collars' compare delay.
+  localparam int SETTLE_CYCLES = 32;
+  localparam int GUARD_CYCLES = 2;
+  localparam int EXIT_CYCLES = 4;
 
+  typedef enum logic [2:0] {
+    IDLE,
+    SETTLE,
+    ENTER,
+    TEST,
+    LEAVE,
+    EXIT
+  } phase_t;
+
+  phase_t     phase;
+  logic [4:0] phase_count;
+  logic [4:0] phase_last;
   logic       request_sync;
   logic       request_previous;
   logic       start;
@@ -37,8 +55,6 @@ module hte_mbist
   logic       op_value;
   logic       element_two_ops;
   logic       at_end;
-  logic [2:0] drain;
-  logic       draining;
   logic       wdata_delayed;
 
   // request from the TAP
@@ -57,7 +73,7 @@ module hte_mbist
   end
 
   assign ack = request_sync;
-  assign start = request_sync & ~request_previous & ~running;
+  assign start = request_sync & ~request_previous & (phase == IDLE);
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   always_comb begin
@@ -79,32 +95,64 @@ module hte_mbist
   assign last_sram = (sram == 4'(SRAMS - 1));
   assign at_end = descending ? (address == 9'd0) : (address == last_address);
 
-  // sequencing
+  // phases
+  always_comb begin
+    case (phase)
+      SETTLE:  phase_last = 5'(SETTLE_CYCLES - 1);
+      ENTER:   phase_last = 5'(GUARD_CYCLES - 1);
+      LEAVE:   phase_last = 5'(GUARD_CYCLES - 1);
+      EXIT:    phase_last = 5'(EXIT_CYCLES - 1);
+      default: phase_last = 5'd0;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      phase <= IDLE;
+      phase_count <= 5'd0;
       running <= 1'b0;
       done <= 1'b0;
-      draining <= 1'b0;
-      drain <= 3'd0;
+    end else if (start) begin
+      phase <= SETTLE;
+      phase_count <= 5'd0;
+      running <= 1'b1;
+      done <= 1'b0;
+    end else if (phase == TEST) begin
+      if (at_end && element == 3'd5 && last_sram) begin
+        phase <= LEAVE;
+        phase_count <= 5'd0;
+      end
+    end else if (phase != IDLE) begin
+      phase_count <= phase_count + 5'd1;
+      if (phase_count == phase_last) begin
+        phase_count <= 5'd0;
+        case (phase)
+          SETTLE:  phase <= ENTER;
+          ENTER:   phase <= TEST;
+          LEAVE:   phase <= EXIT;
+          default: phase <= IDLE;
+        endcase
+        if (phase == EXIT) begin
+          running <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // march sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sram <= 4'd0;
       element <= 3'd0;
       second_op <= 1'b0;
       address <= 9'd0;
     end else if (start) begin
-      running <= 1'b1;
-      done <= 1'b0;
       sram <= 4'd0;
       element <= 3'd0;
       second_op <= 1'b0;
       address <= 9'd0;
-    end else if (draining) begin
-      drain <= drain + 3'd1;
-      if (drain == 3'(DRAIN_CYCLES - 1)) begin
-        draining <= 1'b0;
-        running <= 1'b0;
-        done <= 1'b1;
-      end
-    end else if (running) begin
+    end else if (phase == TEST) begin
       if (element_two_ops && !second_op) begin
         second_op <= 1'b1;
       end else begin
@@ -118,9 +166,6 @@ module hte_mbist
           element <= 3'd0;
           address <= 9'd0;
           sram <= sram + 4'd1;
-        end else begin
-          draining <= 1'b1;
-          drain <= 3'd0;
         end
       end
     end
@@ -140,11 +185,11 @@ module hte_mbist
       bist_clear <= 1'b0;
     end else begin
       bist_clear <= start;
-      bist_en <= running;
+      bist_en <= (phase == ENTER) || (phase == TEST) || (phase == LEAVE);
       bist_sel <= '0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
-      if (running && !draining) begin
+      if (phase == TEST) begin
         bist_sel[sram] <= 1'b1;
         bist_wen <= ~op_read;
         bist_ren <= op_read;

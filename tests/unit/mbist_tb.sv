@@ -4,6 +4,8 @@ module mbist_tb;
   import hte_pkg::*;
 
   localparam int SRAM_CYCLES = 10 * (6 * 512 + (2 + LANES) * 256);
+  localparam int RUN_CYCLES = SRAM_CYCLES + 40;
+  localparam int PIPELINE_QUIET = 30;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
@@ -23,6 +25,15 @@ module mbist_tb;
   logic [SRAMS-1:0] bist_fail;
   logic [63:0]      unused_rdata_wide [6];
   logic [31:0]      unused_rdata_narrow [4];
+  logic             traffic_allowed;
+  logic             traffic_men = 1'b0;
+  logic             traffic_write = 1'b0;
+  logic [7:0]       traffic_addr = 8'd0;
+  int               running_cycles = 0;
+  logic [SRAMS-1:0] pin_bist_en;
+  logic [SRAMS-1:0] pin_access;
+  logic             run_seen = 1'b0;
+  logic [SRAMS-1:0] fail_at_done;
   int               errors = 0;
 
   always #4.237 clk = ~clk;
@@ -51,12 +62,12 @@ module mbist_tb;
     hte_sram_sp512x64 u_sram (
       .clk         (clk),
       .rst_n       (rst_n),
-      .men         (1'b0),
-      .wen         (1'b0),
-      .ren         (1'b0),
-      .addr        (9'd0),
-      .wdata       (64'd0),
-      .wmask       (64'd0),
+      .men         (index == 0 ? traffic_men : 1'b0),
+      .wen         (index == 0 ? traffic_write : 1'b0),
+      .ren         (index == 0 ? ~traffic_write : 1'b0),
+      .addr        ({1'b0, traffic_addr}),
+      .wdata       ({64{traffic_addr[0]}}),
+      .wmask       ({64{1'b1}}),
       .rdata       (unused_rdata_wide[index]),
       .bist_en     (bist_en),
       .bist_sel    (bist_sel[index]),
@@ -99,12 +110,12 @@ module mbist_tb;
     hte_sram_tp256x32 u_sram (
       .clk         (clk),
       .rst_n       (rst_n),
-      .rd_en       (1'b0),
-      .rd_addr     (8'd0),
+      .rd_en       (traffic_men & ~traffic_write),
+      .rd_addr     (traffic_addr),
       .rd_data     (unused_rdata_narrow[2 + index]),
-      .wr_en       (1'b0),
-      .wr_addr     (8'd0),
-      .wr_data     (32'd0),
+      .wr_en       (traffic_men & traffic_write),
+      .wr_addr     (traffic_addr),
+      .wr_data     ({32{traffic_addr[1]}}),
       .bist_en     (bist_en),
       .bist_sel    (bist_sel[SRAM_ROW_STORE_0 + index]),
       .bist_wen    (bist_wen),
@@ -117,6 +128,68 @@ module mbist_tb;
     );
   end
 
+  // macro pins
+  for (genvar index = 0; index < 6; index++) begin : g_wide_pins
+    assign pin_bist_en[index] = g_wide[index].u_sram.u_macro.A_BIST_EN;
+    assign pin_access[index] = g_wide[index].u_sram.u_macro.A_MEN | g_wide[index].u_sram.u_macro.A_BIST_MEN;
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_narrow_pins
+    assign pin_bist_en[SRAM_MELVLC_LOW + index] = g_narrow[index].u_sram.u_macro.A_BIST_EN;
+    assign pin_access[SRAM_MELVLC_LOW + index] = g_narrow[index].u_sram.u_macro.A_MEN | g_narrow[index].u_sram.u_macro.A_BIST_MEN;
+  end
+
+  for (genvar index = 0; index < LANES; index++) begin : g_row_pins
+    always @(posedge clk) begin
+      if (g_row[index].u_sram.u_macro.A_BIST_EN !== g_row[index].u_sram.u_macro.B_BIST_EN) begin
+        $display("FAIL row store %0d ports disagree on BIST_EN", index);
+        errors++;
+      end
+    end
+
+    assign pin_bist_en[SRAM_ROW_STORE_0 + index] = g_row[index].u_sram.u_macro.A_BIST_EN;
+    assign pin_access[SRAM_ROW_STORE_0 + index] = g_row[index].u_sram.u_macro.A_MEN | g_row[index].u_sram.u_macro.B_MEN
+                                                | g_row[index].u_sram.u_macro.A_BIST_MEN | g_row[index].u_sram.u_macro.B_BIST_MEN;
+  end
+
+  // Every port of a macro must be idle on the two rising edges before and the two after
+  // each change of BIST_EN.
+  for (genvar index = 0; index < SRAMS; index++) begin : g_guard
+    logic [1:0] enable_history = 2'b00;
+    logic [1:0] access_history = 2'b00;
+    int         idle_needed = 0;
+
+    always @(posedge clk) begin
+      if (pin_bist_en[index] !== enable_history[0]) begin
+        if (access_history != 2'b00 || pin_access[index]) begin
+          $display("FAIL SRAM %0d accessed next to a BIST_EN change at %0t", index, $time);
+          errors++;
+        end
+        idle_needed = 1;
+      end else if (idle_needed > 0) begin
+        if (pin_access[index]) begin
+          $display("FAIL SRAM %0d accessed next to a BIST_EN change at %0t", index, $time);
+          errors++;
+        end
+        idle_needed--;
+      end
+      enable_history <= {enable_history[0], pin_bist_en[index]};
+      access_history <= {access_history[0], pin_access[index]};
+    end
+  end
+
+  // functional traffic that a start cuts off within the pipeline's quiet time
+  assign traffic_allowed = !running || running_cycles < PIPELINE_QUIET;
+
+  always @(posedge clk) begin
+    running_cycles <= running ? running_cycles + 1 : 0;
+    traffic_men <= traffic_allowed && ($urandom % 4 != 0);
+    traffic_write <= $urandom % 2 == 0;
+    traffic_addr <= 8'($urandom);
+    if (running)
+      run_seen <= 1'b1;
+  end
+
   // one SRAM selected at a time, and only while running
   always @(posedge clk) begin
     if ($countones(bist_sel) > 1 || (bist_sel != '0 && !bist_en)) begin
@@ -125,6 +198,10 @@ module mbist_tb;
     end
   end
 
+  // fail bits at the rising edge of done, after every compare of the run
+  always @(posedge done)
+    fail_at_done = fail;
+
   // start through the four-phase handshake and time the run
   task automatic run(output int cycles);
     request = 1'b1;
@@ -132,9 +209,15 @@ module mbist_tb;
     request = 1'b0;
     wait (running === 1'b1);
     cycles = 0;
-    while (!done) begin
-      @(posedge clk);
+    forever begin
+      @(negedge clk);
+      if (!running)
+        break;
       cycles++;
+    end
+    if (done !== 1'b1) begin
+      $display("FAIL done is low when running falls");
+      errors++;
     end
     wait (ack === 1'b0);
   endtask
@@ -149,15 +232,15 @@ module mbist_tb;
       errors++;
     end
 
-    // fault-free pass
+    // fault-free pass, started during functional traffic
     run(cycles);
     $display("MBIST pass took %0d cycles", cycles);
     if (fail !== '0) begin
       $display("FAIL fault-free run reported %b", fail);
       errors++;
     end
-    if (cycles < SRAM_CYCLES || cycles > SRAM_CYCLES + 32) begin
-      $display("FAIL run took %0d cycles, expected about %0d", cycles, SRAM_CYCLES);
+    if (cycles != RUN_CYCLES) begin
+      $display("FAIL run took %0d cycles, expected %0d", cycles, RUN_CYCLES);
       errors++;
     end
 
@@ -174,6 +257,19 @@ module mbist_tb;
     run(cycles);
     if (fail !== '0) begin
       $display("FAIL fail bits not cleared by a new run: %b", fail);
+      errors++;
+    end
+
+    // a fault in the last word read of the run is reported when done rises
+    fork
+      run(cycles);
+      begin
+        wait (dut.phase == dut.TEST && dut.sram == 4'(SRAMS - 1) && dut.element == 3'd5);
+        g_row[LANES - 1].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[255] = 32'h0000_0100;
+      end
+    join
+    if (fail_at_done !== (SRAMS'(1) << (SRAMS - 1))) begin
+      $display("FAIL last read fault reported %b when done rose", fail_at_done);
       errors++;
     end
 
