@@ -98,8 +98,8 @@ Findings
    * - D17
      - A start request loaded through the TAP while ``rst_n`` is low survives the reset, so a memory test of 38,400 cycles starts when ``rst_n`` rises and ``smp_ready`` stays low far longer than the reset rule allows. A soft reset written during a memory test has two outcomes in the interface reference.
      - minor
-     - Open: drop the request while the core domain is in reset, and let the engine ignore soft reset.
-     - not yet covered
+     - The engine counts the request as already high until its synchronizer has settled after reset, so a request held through reset is acknowledged and dropped. The engine has no soft-reset input, and the interface reference gives one outcome: the run continues unaffected.
+     - run ``mbist_reset``, unit test ``tests/unit/mbist_tb.sv`` (requests held through and raised during reset)
 
    * - D18
      - The MBIST engine drove every macro's BIST pins straight from its own bus registers. After routing, the write-data bit reached 576 ``BIST_DIN`` pins on nine SRAMs through a 15-stage buffer chain, and sign-off setup missed by 1.22 ns on 35 endpoints (TNS -20.38 ns) in func and mbist mode.

@@ -403,6 +403,8 @@ MBIST register
 
 The status bits reach the TAP through two-stage synchronizers in ``tck``, so they are two TCK cycles late. A start request is held until the core domain acknowledges it, and a new start is taken only after that acknowledgement has cleared again, about six TCK cycles later. A full DR scan of the MBIST register takes longer than that. A start while a run is in progress is ignored. A run holds ``running`` at 1 for 38,440 core_clk cycles.
 
+A start that is loaded while ``rst_n`` is low, or before the fourth rising edge of ``core_clk`` after ``rst_n`` rises, is acknowledged and dropped, and no run starts. A start loaded after the fifth rising edge is taken. A soft reset does not reach the MBIST engine.
+
 Boundary register
 ~~~~~~~~~~~~~~~~~
 
@@ -508,6 +510,10 @@ Requests that meet
      - Ignored. The run in progress continues.
    * - MBIST and functional access to one SRAM
      - Cannot occur. The BIST port is used only while the pipeline is held, and the functional ports are idle then. Every port of a macro is idle for two cycles on each side of a change of ``BIST_EN`` (see the specification, Memory BIST).
+   * - SPI write of ``CTRL.soft_reset`` during an MBIST run
+     - Ignored by the run, which continues to its end with the same result. The pipeline is already held cleared by the run, so the soft reset has no further effect, and ``smp_ready`` rises after the clear handshake that follows the run.
+   * - MBIST start loaded while ``rst_n`` is low
+     - Dropped. The core domain acknowledges the request once it has left reset, the TAP clears it, and no run starts. The start must be loaded again after ``rst_n`` has risen.
    * - ``rst_n`` during an MBIST run
      - The run stops and the fail bits are cleared. The MBIST register reads ``running`` 0 and ``done`` 0 until a new run is started.
    * - SPI write and a status update of one register

@@ -250,7 +250,7 @@ The part has two reset pins (``rst_n`` and ``trst_n``) and two internal clears (
      - Keeps
      - Minimum length
    * - ``rst_n`` low
-     - core domain and port domain: every control register, both FIFOs, the SPI registers and counters, the MBIST engine
+     - core domain and port domain: every control register, both FIFOs, the SPI registers and counters, the MBIST engine and any start request held by the TAP
      - SRAM contents (treated as empty), TAP
      - 40 ns
    * - ``trst_n`` low
@@ -262,7 +262,7 @@ The part has two reset pins (``rst_n`` and ``trst_n``) and two internal clears (
      - SPI registers, counters, TAP
      - self-timed
    * - MBIST run
-     - the same as ``CTRL.soft_reset``, for the whole run
+     - the same as ``CTRL.soft_reset``, for the whole run, which a soft reset does not interrupt
      - SPI registers, counters, TAP
      - run length
 
@@ -429,6 +429,8 @@ The macros allow no read or write in the cycle before and the cycle after a chan
 The wrapper stage delays ``BIST_EN`` and the BIST accesses alike. At every macro the functional and BIST enables of each port (``A_MEN``, ``A_BIST_MEN`` and, on the row store, ``B_MEN`` and ``B_BIST_MEN``) are thus all low on the two rising edges before and the two rising edges after each change of ``BIST_EN``. The pipeline resumes only after ``running`` falls, two cycles after the last change at the macros.
 
 March C- takes ten operations per word, ``10 x (6 x 512 + 3 x 256) = 38,400`` cycles, and a run holds ``running`` at 1 for 38,440 core cycles, which is 0.33 ms at 118 MHz.
+
+The engine starts on a rising edge of the synchronized TAP request and acknowledges the request while it is high. After reset the synchronizer reads 0 for two cycles whatever the TAP holds, so the engine counts the request as already high until then. A request that the TAP loaded while ``rst_n`` was low is therefore acknowledged and dropped and starts no run. ``CTRL.soft_reset`` does not reach the engine. A soft reset written during a run leaves the run and its fail bits as they would be without it, and its clear of the pipeline is contained in the hold of the run.
 
 Scan
 ----

@@ -43,6 +43,7 @@ module hte_mbist
   logic [4:0] phase_last;
   logic       request_sync;
   logic       request_previous;
+  logic [1:0] request_settle;
   logic       start;
   logic [3:0] sram;
   logic [2:0] element;
@@ -65,11 +66,17 @@ module hte_mbist
     .q     (request_sync)
   );
 
+  // The synchronizer reads 0 for two cycles after reset whatever the TAP holds, so the
+  // edge detector counts the request as already seen until then. A request loaded while
+  // the core was in reset is thus acknowledged and dropped, and starts no run.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      request_previous <= 1'b0;
-    else
-      request_previous <= request_sync;
+    if (!rst_n) begin
+      request_settle <= 2'b00;
+      request_previous <= 1'b1;
+    end else begin
+      request_settle <= {request_settle[0], 1'b1};
+      request_previous <= request_sync | ~request_settle[1];
+    end
   end
 
   assign ack = request_sync;

@@ -225,12 +225,45 @@ module mbist_tb;
   initial begin
     int cycles;
 
+    // a request held through reset is acknowledged and dropped
+    request = 1'b1;
     #30 rst_n = 1'b1;
-    repeat (5) @(posedge clk);
-    if (running !== 1'b0 || done !== 1'b0 || fail !== '0) begin
+    wait (ack === 1'b1);
+    request = 1'b0;
+    wait (ack === 1'b0);
+    repeat (100) @(posedge clk);
+    if (run_seen || done !== 1'b0) begin
+      $display("FAIL a request held through reset started a run");
+      errors++;
+    end
+    if (fail !== '0) begin
       $display("FAIL MBIST state after reset");
       errors++;
     end
+
+    // a request that rises while rst_n is low is dropped too
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    request = 1'b1;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait (ack === 1'b1);
+    request = 1'b0;
+    wait (ack === 1'b0);
+    repeat (100) @(posedge clk);
+    if (run_seen || done !== 1'b0) begin
+      $display("FAIL a request loaded during reset started a run");
+      errors++;
+    end
+
+    // a request raised on the third edge after reset is taken
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
 
     // fault-free pass, started during functional traffic
     run(cycles);
