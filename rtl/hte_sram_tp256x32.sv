@@ -40,6 +40,9 @@ module hte_sram_tp256x32 (
   // BIST port registers
   // The engine's bus reaches every macro, so it is registered here and each macro's BIST
   // pins are driven from flops placed beside it. The collar compares one cycle later.
+  // Kept, because synthesis would otherwise merge the equal registers of all wrappers
+  // back into one.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
