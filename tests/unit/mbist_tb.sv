@@ -277,11 +277,15 @@ module mbist_tb;
       errors++;
     end
 
-    // stuck-at-0 on one data output bit of the odd sample SRAM of half 1
+    // stuck-at-0 on one data output bit of one SRAM behind each kind of wrapper
     force g_wide[SRAM_SAMPLE_H1_ODD].u_sram.rdata[37] = 1'b0;
+    force g_narrow[1].u_sram.rdata[5] = 1'b0;
+    force g_row[0].u_sram.rd_data[30] = 1'b0;
     run(cycles);
     release g_wide[SRAM_SAMPLE_H1_ODD].u_sram.rdata[37];
-    if (fail !== (SRAMS'(1) << SRAM_SAMPLE_H1_ODD)) begin
+    release g_narrow[1].u_sram.rdata[5];
+    release g_row[0].u_sram.rd_data[30];
+    if (fail !== ((SRAMS'(1) << SRAM_SAMPLE_H1_ODD) | (SRAMS'(1) << SRAM_MELVLC_HIGH) | (SRAMS'(1) << SRAM_ROW_STORE_0))) begin
       $display("FAIL stuck-at run reported %b", fail);
       errors++;
     end
