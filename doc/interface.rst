@@ -513,7 +513,7 @@ Requests that meet
    * - SPI write of ``CTRL.soft_reset`` during an MBIST run
      - Ignored by the run, which continues to its end with the same result. The pipeline is already held cleared by the run, so the soft reset has no further effect, and ``smp_ready`` rises after the clear handshake that follows the run.
    * - MBIST start loaded while ``rst_n`` is low
-     - Dropped. The core domain acknowledges the request once it has left reset, the TAP clears it, and no run starts. The start must be loaded again after ``rst_n`` has risen.
+     - Dropped. The core domain acknowledges the request once it has left reset, the TAP clears it, and no run starts. The start must be loaded again, after the fifth rising edge of ``core_clk`` after ``rst_n`` rises.
    * - ``rst_n`` during an MBIST run
      - The run stops and the fail bits are cleared. The MBIST register reads ``running`` 0 and ``done`` 0 until a new run is started.
    * - SPI write and a status update of one register
