@@ -18,8 +18,9 @@ set_disable_timing -from A0 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_m
 set sample_inputs [get_ports {smp_valid smp_data[*]}]
 set_input_delay -clock core_clk -max 4.0 $sample_inputs
 set_input_delay -clock core_clk -min 0.0 $sample_inputs
-set_output_delay -clock smp_clk -max 4.5 [get_ports smp_ready]
-set_output_delay -clock smp_clk -min 0.0 [get_ports smp_ready]
+# In test mode the smp_ready register takes group 2's clock like the other port registers.
+set_output_delay -clock core_clk -max 4.5 [get_ports smp_ready]
+set_output_delay -clock core_clk -min 0.0 [get_ports smp_ready]
 
 # The echo on out_clk must also leave within the port's budget of its smp_clk edge.
 set_output_delay -clock smp_clk -max 4.5 [get_ports out_clk]

@@ -45,8 +45,9 @@ for {set bit 8} {$bit < 32} {incr bit} {
 }
 set_input_delay -clock shift_clk2 -max 4.0 $sample_inputs
 set_input_delay -clock shift_clk2 -min 0.0 $sample_inputs
-set_output_delay -clock smp_clk -max 4.5 [get_ports smp_ready]
-set_output_delay -clock smp_clk -min 0.0 [get_ports smp_ready]
+# In test mode the smp_ready register takes group 2's clock like the other port registers.
+set_output_delay -clock shift_clk2 -max 4.5 [get_ports smp_ready]
+set_output_delay -clock shift_clk2 -min 0.0 [get_ports smp_ready]
 
 # The echo on out_clk must also leave within the port's budget of its smp_clk edge.
 set_output_delay -clock smp_clk -max 4.5 [get_ports out_clk]

@@ -144,10 +144,23 @@ foreach macro [$block getInsts] {
     if {$kind eq "register" && [$iterm isOutputSignal] && [[$cell_iterm getMTerm] getName] ne "D"} {
       continue
     }
-    lassign [$iterm getAvgXY] ok px py
-    if {!$ok} {
+    # a net on several pins of the macro (a BIST register's bus bit) takes their middle
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] == $macro} {
+        lassign [$other getAvgXY] ok x y
+        if {$ok} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
       continue
     }
+    set px [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set py [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     # outward from the nearest macro edge
     set d_west [expr {$px - [$box xMin]}]
     set d_east [expr {[$box xMax] - $px}]

@@ -103,6 +103,7 @@ foreach {pattern pad along depth} {
   u_core.u_egress.out_valid* out_valid 0 0
   u_core.u_tap.tdo* tdo 0 0
   u_core.u_clkrst.u_smp_clock_root.u_cell smp_clk 0 0
+  u_core.u_clkrst.u_ingest_clock_mux_ready.u_cell smp_clk 16 0
   u_core.u_clkrst.u_ingest_clock_mux_port.u_cell smp_clk 8 12
   u_core.u_clkrst.u_ingest_clock_mux.u_cell smp_clk -8 12
   u_core.u_clkrst.u_egress_clock_root.u_cell smp_clk 0 24

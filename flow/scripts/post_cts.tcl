@@ -17,6 +17,28 @@ set_propagated_clock [all_clocks]
 # by the sign-off, which times one corner at a time.
 set_false_path -to [get_clocks out_clk]
 
+# The tree builder buffers the smp_clk pad's net, whose two loads (the root buffer and the
+# smp_ready register's test clock mux) both stand beside the pad. Those buffers took 0.22 ns of
+# the smp_ready round trip, which has about 0.1 ns to spare, so they come out again.
+set pad_net [[[[ord::get_db_block] findInst u_pads.u_pad_smp_clk.u_cell] findITerm p2c] getNet]
+set pad_buffers {}
+set frontier [list $pad_net]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+      lappend pad_buffers [$inst getName]
+      lappend frontier [[$inst findITerm X] getNet]
+    }
+  }
+}
+if {[llength $pad_buffers] > 0} {
+  remove_buffers {*}$pad_buffers
+}
+utl::info FLW 941 "[llength $pad_buffers] tree buffers taken off the smp_clk pad net"
+
 source $::env(HTE_FLOW)/scripts/clock_balance.tcl
 hte_gate_roots_beside_gates
 hte_balance_core_clock
