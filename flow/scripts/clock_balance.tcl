@@ -200,3 +200,66 @@ proc hte_balance_smp_ports {} {
     hte_insert_delay $mux_pin $master
   }
 }
+
+# The kit's fanout limit of 8 holds on clocks too, and the tree builder's upper levels drive
+# up to 16 buffers (four group 1 buffers in run m3). Each such buffer is cloned at the same
+# level: the clone takes the half of the loads on the far side of the median along the
+# loads' longer spread, and each buffer moves to the middle of its own loads.
+proc hte_split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      lappend points [list $load $x $y]
+    }
+    set xs [lsort -integer [lmap p $points {lindex $p 1}]]
+    set ys [lsort -integer [lmap p $points {lindex $p 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set name "[$inst getName]_split"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    set clone_net [odb::dbNet_create $block "${name}_clk"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+    foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] target [list $inst $clone] {
+      set sx 0
+      set sy 0
+      foreach p $group {
+        incr sx [lindex $p 1]
+        incr sy [lindex $p 2]
+      }
+      $target setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $target setPlacementStatus PLACED
+    }
+    foreach p [lrange $points $half end] {
+      set load [lindex $p 0]
+      $load disconnect
+      $load connect $clone_net
+    }
+    incr split
+  }
+  utl::info FLW 943 "clock_balance: $split clock buffers over a fanout of 8 split in two"
+}
