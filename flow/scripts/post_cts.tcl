@@ -20,6 +20,7 @@ set_false_path -to [get_clocks out_clk]
 # The tree builder buffers the smp_clk pad's net, whose two loads (the root buffer and the
 # smp_ready register's test clock mux) both stand beside the pad. Those buffers took 0.22 ns of
 # the smp_ready round trip, which has about 0.1 ns to spare, so they come out again.
+estimate_parasitics -placement
 set pad_net [[[[ord::get_db_block] findInst u_pads.u_pad_smp_clk.u_cell] findITerm p2c] getNet]
 set pad_buffers {}
 set frontier [list $pad_net]
