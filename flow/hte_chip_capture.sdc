@@ -10,6 +10,21 @@ hold_test_mode 1 0
 hold_instruction 0x4
 set_case_analysis 0 [get_ports smp_valid]
 
+# Every scan flop captures from D here, so paths into SCD pins are not exercised. Among them
+# are the scan inputs smp_data[7:0] into the first flop of each chain, which shift mode times
+# against the chain's own group clock.
+cut_unselected_scan_inputs 0
+
+# reset
+# In test mode rst_n bypasses the synchronizers and reaches every flop directly. The tester
+# changes it only in a pattern cycle in which core_clk is not pulsed, so its release meets no
+# clock edge in that cycle and must reach every flop, recovery included, before the next pad
+# edge: 40 ns less the 4 ns input budget. The functional bound of one 8.474 ns period does not
+# apply here.
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+set_max_delay 36.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # The port registers' test clock muxes pass their group clocks. Their smp_clk inputs are cut
 # too, because check_setup ignores case analysis and would see two clocks on every port register.
 set_disable_timing -from A0 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]

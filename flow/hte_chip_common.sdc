@@ -53,6 +53,30 @@ proc hold_instruction {code} {
   }
 }
 
+# unselected scan flop inputs
+# The scan flops' Liberty checks setup and hold on both D and SCD whatever SCE holds, so OpenSTA
+# times the input that the flop's own mux ignores. A mode that holds scan_en calls this with
+# that value. Each flop's next state is SCE ? SCD : D, so with every SCE pin reading 0 under
+# the mode's case analysis no path into an SCD pin can change a flop, and with every SCE at 1
+# no path into a D pin can. The proc checks that value on every scan flop and stops the SDC
+# on any other; the same pins stay timed in the modes that select them.
+proc cut_unselected_scan_inputs {scan_enable} {
+  set unselected [expr {$scan_enable ? "D" : "SCD"}]
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq_*"] {
+    set enable [get_pins -of_objects $cell -filter "lib_pin_name == SCE"]
+    if {[sta::pin_sim_logic_value $enable] ne $scan_enable} {
+      error "[get_full_name $enable] is not held at $scan_enable"
+    }
+    lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == $unselected"]
+  }
+  if {[llength $pins] == 0} {
+    return
+  }
+  # the flops ignore these pins while scan_en holds its value
+  set_false_path -to $pins
+}
+
 
 # TAP
 set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]
@@ -81,13 +105,6 @@ set_false_path -hold -from [get_clocks spi_sclk] -to $core_clocks
 # 10 ns from its register to the pin after the 45 ns output budget.
 set_max_delay 55.0 -ignore_clock_latency -from $core_clocks -to [get_ports spi_miso]
 set_false_path -hold -from $core_clocks -to [get_ports spi_miso]
-
-# reset
-# rst_n is asserted asynchronously and released through a two-flop synchronizer per domain,
-# or straight to the flops in test mode. 8 ns keeps its release inside one core period.
-set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
 # The sample and output FIFOs pass Gray-coded pointers and the block handshakes pass single

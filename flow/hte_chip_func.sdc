@@ -19,6 +19,20 @@ set_output_delay -clock smp_clk -min 0.0 [get_ports smp_ready]
 # because check_setup ignores case analysis and would see two clocks on every port register.
 set_disable_timing -from A1 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]
 
+# scan_en is test_mode & smp_valid, so it is low here and every scan flop selects D. The flow
+# reads this file alone and keeps the SCD checks, so that its hold repair also covers the scan
+# hops that shift mode times on the same clock edges. Sign-off cuts them.
+if {[info exists ::SIGNOFF_MODE]} {
+  cut_unselected_scan_inputs 0
+}
+
+# reset
+# rst_n is asserted asynchronously and released through a two-flop synchronizer per domain.
+# 8 ns keeps its release inside one core period.
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # output port
 # The echo on out_clk must also leave within the port's budget of its smp_clk edge.
 set_output_delay -clock smp_clk -max 4.5 [get_ports out_clk]

@@ -24,6 +24,13 @@ hold_test_mode 1 0
 hold_instruction 0x4
 set_case_analysis 1 [get_ports smp_valid]
 set_case_analysis 1 [get_ports rst_n]
+set_input_delay -clock core_clk -max 4.0 [get_ports rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
+
+# Every scan flop shifts from SCD here, so paths into D pins are not exercised. Among them are
+# the scan inputs' paths to their port registers (smp_data[3] launched by shift_clk1 into
+# port_data[3] on shift_clk2), which capture mode times on one clock.
+cut_unselected_scan_inputs 1
 
 # The port registers' test clock muxes pass their group clocks. Their smp_clk inputs are cut
 # too, because check_setup ignores case analysis and would see two clocks on every port register.
