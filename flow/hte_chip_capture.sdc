@@ -10,10 +10,10 @@ hold_test_mode 1 0
 hold_instruction 0x4
 set_case_analysis 0 [get_ports smp_valid]
 
-# Every scan flop captures from D here, so paths into SCD pins are not exercised. Among them
-# are the scan inputs smp_data[7:0] into the first flop of each chain, which shift mode times
-# against the chain's own group clock.
-cut_unselected_scan_inputs 0
+# Every scan flop loads D here, so no path into an SCD pin can change a flop. Their hold checks
+# are cut, among them the scan inputs smp_data[7:0] into the first flop of each chain, which
+# shift mode times against the chain's own group clock. Setup stays, as in func mode.
+set_false_path -hold -to [unselected_scan_inputs 0]
 
 # reset
 # In test mode rst_n bypasses the synchronizers and reaches every flop directly. The tester

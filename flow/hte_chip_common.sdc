@@ -55,12 +55,11 @@ proc hold_instruction {code} {
 
 # unselected scan flop inputs
 # The scan flops' Liberty checks setup and hold on both D and SCD whatever SCE holds, so OpenSTA
-# times the input that the flop's own mux ignores. A mode that holds scan_en calls this with
-# that value. Each flop's next state is SCE ? SCD : D, so with every SCE pin reading 0 under
-# the mode's case analysis no path into an SCD pin can change a flop, and with every SCE at 1
-# no path into a D pin can. The proc checks that value on every scan flop and stops the SDC
-# on any other; the same pins stay timed in the modes that select them.
-proc cut_unselected_scan_inputs {scan_enable} {
+# times the input that the flop's own mux ignores. Each flop's next state is SCE ? SCD : D.
+# This returns the pins that a mode's held scan_en deselects, SCD for 0 and D for 1, once it
+# has read that value on the SCE pin of every scan flop under the mode's case analysis; any
+# other value stops the SDC.
+proc unselected_scan_inputs {scan_enable} {
   set unselected [expr {$scan_enable ? "D" : "SCD"}]
   set pins {}
   foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq_*"] {
@@ -71,10 +70,9 @@ proc cut_unselected_scan_inputs {scan_enable} {
     lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == $unselected"]
   }
   if {[llength $pins] == 0} {
-    return
+    error "no scan flops found"
   }
-  # the flops ignore these pins while scan_en holds its value
-  set_false_path -to $pins
+  return $pins
 }
 
 

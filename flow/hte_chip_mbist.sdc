@@ -19,11 +19,12 @@ set_output_delay -clock smp_clk -min 0.0 [get_ports smp_ready]
 # because check_setup ignores case analysis and would see two clocks on every port register.
 set_disable_timing -from A1 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]
 
-# scan_en is test_mode & smp_valid, so it is low here and every scan flop selects D. The flow
-# reads this file alone and keeps the SCD checks, so that its hold repair also covers the scan
-# hops that shift mode times on the same clock edges. Sign-off cuts them.
+# scan_en is test_mode & smp_valid, so it is low here and every scan flop loads D, and no path
+# into an SCD pin can change a flop. Their hold checks are cut at sign-off only: the flow reads
+# this file alone, and its hold repair on them covers the scan hops that shift mode times on
+# the same clock edges. Setup stays, which keeps the bound on hops between clocks.
 if {[info exists ::SIGNOFF_MODE]} {
-  cut_unselected_scan_inputs 0
+  set_false_path -hold -to [unselected_scan_inputs 0]
 }
 
 # reset

@@ -27,10 +27,15 @@ set_case_analysis 1 [get_ports rst_n]
 set_input_delay -clock core_clk -max 4.0 [get_ports rst_n]
 set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
 
-# Every scan flop shifts from SCD here, so paths into D pins are not exercised. Among them are
-# the scan inputs' paths to their port registers (smp_data[3] launched by shift_clk1 into
-# port_data[3] on shift_clk2), which capture mode times on one clock.
-cut_unselected_scan_inputs 1
+# Every scan flop loads SCD here, so no path into a D pin can change a flop. The scan inputs'
+# paths into D pins are cut: each reaches its port register through the delay cells of the
+# functional input hold, from its own group's clock into group 2's (smp_data[3] from shift_clk1
+# into port_data[3] on shift_clk2). Capture mode times the same paths on one clock.
+set scan_inputs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_inputs [get_ports smp_data[$chain]]
+}
+set_false_path -from $scan_inputs -to [unselected_scan_inputs 1]
 
 # The port registers' test clock muxes pass their group clocks. Their smp_clk inputs are cut
 # too, because check_setup ignores case analysis and would see two clocks on every port register.
