@@ -465,7 +465,7 @@ Chains 2g and 2g+1 belong to scan group g. The phase counter is held at 0 while 
 
 Each chain is timed against the shift clock of its group (``shift_clk0`` to ``shift_clk3``, 40 ns), whose edges are the pad edges of its group. The scan input of chain c may change from 0.0 ns to 4.0 ns after a shift edge of its group and is taken on the group's next shift edge, four pad cycles later. The scan output of chain c changes after a shift edge of its group, no earlier than 0.0 ns after it, and is valid at least 4.5 ns before the group's next shift edge. The other sample port inputs are timed against ``shift_clk2`` in shift mode.
 
-After the part leaves test mode every register holds scan data, so ``rst_n`` must be pulsed before functional use.
+In a capture pattern ``rst_n`` may change only in a cycle in which ``core_clk`` is not pulsed, and it must be stable 36 ns before the next capture edge. After the part leaves test mode every register holds scan data, so ``rst_n`` must be pulsed before functional use.
 
 Resets at the pins
 ------------------
