@@ -169,6 +169,16 @@ proc hte_smp_port_arrivals {} {
 
 proc hte_balance_smp_ports {} {
   set block [ord::get_db_block]
+
+  # The out_clk echo leaves through its mux straight from the east trunk, while the output
+  # data come from registers three tree levels below the port mux. The pad rises 0.47 ns
+  # slower than it falls into 5 pF at the fast corner, so the data must leave the core at
+  # least that much after the echo; the tree levels gave 0.46 ns in run m3 and the output hold
+  # missed by 0.056 ns on 9 outputs. A delay cell ahead of the output registers' port mux
+  # adds to the registers' clock, not to the data, so the echo stays an echo of the launch.
+  hte_insert_delay [[$block findInst u_core.u_clkrst.u_egress_clock_mux_port.u_cell] findITerm A0] \
+    sg13g2_dlygate4sd1_1
+
   set mux_pin [[$block findInst u_core.u_clkrst.u_ingest_clock_mux_port.u_cell] findITerm A0]
   for {set round 1} {$round <= 12} {incr round} {
     set arrivals [hte_smp_port_arrivals]
