@@ -116,7 +116,7 @@ proc hte_balance_core_clock {} {
     set inserted 0
     dict for {branch latency} $latest {
       set deficit [expr {$target - $latency}]
-      if {$deficit < 0.08} {
+      if {$deficit < 0.09} {
         continue
       }
       if {$deficit > 1.0} {
