@@ -11,7 +11,7 @@ REPORTS = build/orfs/reports/ihp-sg13g2/hte_chip/base
 VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
-        synth floorplan place cts route final gds views pad-map signoff own-checks cases clean
+        synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases clean
 
 # the test command: everything CI runs
 test ci:
@@ -126,6 +126,21 @@ pad-map:
 	mkdir -p $(VIEWS)
 	python3 scripts/pad_map.py --db $(VIEWS_FROM)/6_final.odb --run "$(RUN_NAME)" \
 	  --rst doc/pad_map.rst --csv $(VIEWS)/hte_chip_pads.csv
+
+# pictures of a finished run for its record: the routed layout and the floorplan
+PICTURES = build/pictures
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_LIBS)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lef/$(macro).lef)
+
+# The scan chain report is taken from the run that RESULTS names, which may not be this build.
+pictures:
+	mkdir -p $(PICTURES)
+	klayout -b -r flow/scripts/layout_image.py -rd layout=$(RESULTS)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=$(PICTURES)/layout.png
+	openroad -python -no_splash -exit scripts/floorplan_image.py $(RESULTS)/6_final.odb \
+	  $(PICTURES)/floorplan.png --stitch-report $(subst /results/,/reports/,$(RESULTS))/scan_chains.rpt
 
 # the whole sign-off: rebuild from the checkout, then the command and the project's own scripts
 signoff: gds
