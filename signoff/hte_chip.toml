@@ -1,6 +1,12 @@
 include = "signoff/hte_chip.limits.toml"
 design = "design.json"
 
+# The kit's extra rules are left out, as a release of over 10,000 cells leaves them out: on this
+# 2.6 mm die they tripled the deck's time (run m's whole DRC took 2 h 19 min, and the extra rules
+# found nothing there).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/hte_chip/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/hte_chip/base/6_final.odb"

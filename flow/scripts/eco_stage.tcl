@@ -80,7 +80,16 @@ utl::info FLW 951 "eco: $touched nets rerouted"
 global_route -end_incremental
 
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas of the detailed route. The repair on the global route estimates them and missed 43
+# nets in run n1; here the diodes go beside the gates of the nets that still break the rule, and
+# the router joins them in one more incremental pass. Two rounds at most.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 1
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
