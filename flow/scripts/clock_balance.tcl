@@ -214,7 +214,7 @@ proc hte_balance_smp_ports {} {
 # The kit's fanout limit of 8 holds on clocks too, and the tree builder's upper levels drive
 # up to 16 buffers (four group 1 buffers in run m3). Each such buffer is cloned at the same
 # level: the clone takes the half of the loads on the far side of the median along the
-# loads' longer spread, and each buffer moves to the middle of its own loads.
+# loads' longer spread.
 proc hte_split_clock_fanout {} {
   set block [ord::get_db_block]
   set split 0
@@ -254,16 +254,10 @@ proc hte_split_clock_fanout {} {
     $clone_net setSigType CLOCK
     [$clone findITerm A] connect [[$inst findITerm A] getNet]
     [$clone findITerm X] connect $clone_net
-    foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] target [list $inst $clone] {
-      set sx 0
-      set sy 0
-      foreach p $group {
-        incr sx [lindex $p 1]
-        incr sy [lindex $p 2]
-      }
-      $target setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-      $target setPlacementStatus PLACED
-    }
+    # The clone stands beside the buffer: moved to the middle of its loads in run n1, the clone
+    # of the ingest clock mux's buffer put 200 fF on the mux and 1.07 ns into test-mode clocks.
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
     foreach p [lrange $points $half end] {
       set load [lindex $p 0]
       $load disconnect

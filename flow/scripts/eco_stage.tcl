@@ -56,19 +56,51 @@ if {![string match clkbuf_balance_* [$driver getName]]} {
   utl::info FLW 950 "eco: delay cell ahead of the output registers' port mux"
 }
 
+# a database built before the clone of a split clock buffer stood beside it (clock_balance.tcl)
+set moved 0
+foreach clone [$block getInsts] {
+  if {[regexp {^(.*)_split$} [$clone getName] -> original]} {
+    set inst [$block findInst $original]
+    if {$inst ne "NULL" && [$clone getLocation] ne [$inst getLocation]} {
+      $clone setLocation {*}[$inst getLocation]
+      incr moved
+    }
+  }
+}
+utl::info FLW 952 "eco: $moved split clock buffers moved beside their twins"
+
 global_route -start_incremental
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_clock_nets
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.05 -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+source $::env(HTE_FLOW)/scripts/scan_hold.tcl
+hte_scan_hold_repair
+read_sdc $::env(HTE_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -to [get_clocks out_clk]
 detailed_placement
 check_placement -verbose
 
+# The router cannot read back its own wires that end on an off-grid macro or pad pin with an
+# extension (DRT-1010, "unsupported non-orthogonal wire", on 2,219 such nets of run n1), so
+# every net on a macro or a pad is routed again too.
+proc eco_on_macro {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      return 1
+    }
+  }
+  return 0
+}
 set after [eco_net_pins]
 set touched 0
 dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins
+    || [eco_on_macro [$block findNet $name]]} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

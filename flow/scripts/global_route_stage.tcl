@@ -30,36 +30,8 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing_helper
 
-# Scan hops get their hold repair here. The mode's constraints hold test_mode low, so the scan
-# enable is a constant and no path reaches a scan input: run m3's sign-off found 20 hops at
-# up to -0.49 ns of shift hold at the fast corner. test_mode and the instruction register are
-# released and the test clock muxes held on their group clocks, so that each hop is timed
-# between the same gated trees as in shift mode. Only the scan inputs are repaired: every
-# other endpoint, and the chain heads from the pins, are left out of this hold repair, since
-# releasing test mode also times paths that no mode has.
-unset_case_analysis [get_pins u_core.u_test_mode.u_cell/X]
-foreach cell [get_cells -hierarchical *u_tap*] {
-  if {[regexp {u_tap[./]ir(?:_reg)?\[(\d)\]} [get_full_name $cell]]} {
-    unset_case_analysis [get_pins -of_objects $cell -filter "lib_pin_name == Q"]
-  }
-}
-set clock_muxes [get_cells -hierarchical *_clock_mux*.u_cell]
-set_case_analysis 1 [get_pins -of_objects $clock_muxes -filter "lib_pin_name == S"]
-set other_endpoints {}
-foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "SCD"} {
-    lappend other_endpoints $pin
-  }
-}
-set_false_path -hold -to $other_endpoints
-set_false_path -hold -to [all_outputs]
-set_false_path -hold -from [all_inputs]
-utl::info FLW 942 "scan hold repair: [llength $clock_muxes] clock muxes on their group clocks, [llength $other_endpoints] other endpoints left out"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-unset_path_exceptions -hold -to $other_endpoints
-unset_path_exceptions -hold -to [all_outputs]
-unset_path_exceptions -hold -from [all_inputs]
-unset_case_analysis [get_pins -of_objects $clock_muxes -filter "lib_pin_name == S"]
+source $::env(HTE_FLOW)/scripts/scan_hold.tcl
+hte_scan_hold_repair
 read_sdc $::env(HTE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_false_path -to [get_clocks out_clk]
