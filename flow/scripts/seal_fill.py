@@ -129,27 +129,104 @@ for name, pitch_x, pitch_y, activ, gatpoly in [
     tile = pattern(f"fill_Activ_GatPoly_{name}", [((1, 22), activ), ((5, 22), gatpoly)])
     front_end = fill(front_end, tile, pitch_x, pitch_y)
 
-# metal1 to metal5
-# Each layer gets large squares first and small ones in what is left, such as the gaps
-# between the Metal1 rails of filler cells. Metal2 to Metal5 fill keeps 0.8 um from wires,
-# not the rule's 0.42, because the extracted parasitics do not see it. Metal3 and Metal4
-# squares are smaller since the pads and SRAMs already hold much of those layers and the
-# global limit is 60%. Metal5 keeps large squares, because the SRAMs have none and an
-# 800 um window over the west band fell under 25% with smaller ones.
+# metal1
+# Large squares first and small ones in what is left, such as the gaps between the Metal1
+# rails of filler cells.
 metal_keepout = blocks.sized(um(1.0)) + trans.sized(um(1.0)) + no_metal_fill
-for name, number, clearance, large in [
-    ("Metal1", 8, 0.42, 4.0),
-    ("Metal2", 10, 0.8, 4.0),
-    ("Metal3", 30, 0.8, 3.4),
-    ("Metal4", 50, 0.8, 3.4),
-    ("Metal5", 67, 0.8, 4.0),
+free = free_area([(8, 0), (8, 2), (8, 22), (8, 23), (8, 24)], 0.42, metal_keepout)
+for size, pitch in [(4.0, 5.2), (1.6, 2.2)]:
+    inset = (pitch - size) / 2
+    square = pattern(f"fill_Metal1_{size}", [((8, 22), (inset, inset, inset + size, inset + size))])
+    free = fill(free, square, pitch, pitch)
+
+# metal2 to metal5
+# Fill is cut from the free area itself rather than placed as a square pattern, so that it
+# reaches into the gaps between routed wires, where most of the free area of the logic lies
+# and where the 800 um windows over the core fell short. Bands 4.7 um wide run across the
+# routing direction, wider pieces are cut into 4.7 um squares (fill may be 5 um at most), and
+# pieces narrower than 1 um or closer than 0.42 um to another are dropped. Each 395 um tile
+# then takes all pieces, three of four, every other or one of four, the most that keeps its
+# metal and fill under the layer's ceiling, so that the pad ring and dense tiles stay clear of
+# the 60% global limit. Metal2 has the higher ceiling because its global density is the scarce
+# one. Tiles end in the middle of a lane, so that pieces of two tiles never touch. Fill keeps
+# 0.6 um (Metal2, Metal3) or 0.8 um (Metal4, Metal5) from wires, not the rule's 0.42, because
+# the extracted parasitics do not see it.
+pitch = 5.2
+size = 4.7
+steps = int(die.width() / um(pitch)) + 1
+start_x = die.left + um((pitch - size) / 2)
+start_y = die.bottom + um((pitch - size) / 2)
+rows = pya.Region()
+columns = pya.Region()
+for step in range(steps):
+    rows.insert(pya.Box(die.left, start_y + step * um(pitch), die.right, start_y + step * um(pitch) + um(size)))
+    columns.insert(pya.Box(start_x + step * um(pitch), die.bottom, start_x + step * um(pitch) + um(size), die.top))
+squares = pya.Region()
+three_quarters = pya.Region()
+half = pya.Region()
+quarter = pya.Region()
+for column in range(steps):
+    for row in range(steps):
+        left = start_x + column * um(pitch)
+        bottom = start_y + row * um(pitch)
+        square = pya.Box(left, bottom, left + um(size), bottom + um(size))
+        squares.insert(square)
+        if column % 2 == 0 or row % 2 == 0:
+            three_quarters.insert(square)
+        if column % 2 == row % 2:
+            half.insert(square)
+        if column % 2 == 0 and row % 2 == 0:
+            quarter.insert(square)
+
+die_area = pya.Region(die)
+for name, number, across, clearance, ceiling in [
+    ("Metal2", 10, rows, 0.6, 0.55),
+    ("Metal3", 30, columns, 0.6, 0.5),
+    ("Metal4", 50, rows, 0.8, 0.5),
+    ("Metal5", 67, columns, 0.8, 0.5),
 ]:
-    free = free_area([(number, 0), (number, 2), (number, 22), (number, 23), (number, 24)],
-                     clearance, metal_keepout)
-    for size, pitch in [(large, 5.2), (1.6, 2.2)]:
-        inset = (pitch - size) / 2
-        square = pattern(f"fill_{name}_{size}", [((number, 22), (inset, inset, inset + size, inset + size))])
-        free = fill(free, square, pitch, pitch)
+    shapes = pya.RecursiveShapeIterator(
+        layout, top, [layout.layer(number, datatype) for datatype in (0, 2, 22, 23, 24)])
+    metal = pya.RecursiveShapeIterator(layout, top, [layout.layer(number, 0), layout.layer(number, 22)])
+    pieces = pya.Region()
+    tiles = pya.TilingProcessor()
+    tiles.input("shapes", shapes)
+    tiles.input("metal", metal)
+    tiles.input("keepout", metal_keepout)
+    tiles.input("inside", inside)
+    tiles.input("die", die_area)
+    tiles.input("bands", across)
+    for mask_name, mask in [("squares", squares), ("three_quarters", three_quarters),
+                            ("half", half), ("quarter", quarter)]:
+        tiles.input(mask_name, mask)
+    tiles.var("clearance", um(clearance))
+    tiles.var("size", um(size))
+    tiles.var("lane", um((pitch - size) / 2))
+    tiles.var("half_width", um(0.5))
+    tiles.var("width", um(1.0))
+    tiles.var("space", um(0.42))
+    tiles.var("ceiling", ceiling)
+    tiles.output("pieces", pieces)
+    tiles.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
+    tiles.tile_size(76 * pitch, 76 * pitch)
+    tiles.tile_border(10.0, 10.0)
+    tiles.threads = threads
+    tiles.queue("""
+        var free = (inside & _tile.sized(-lane)) - shapes.sized(clearance) - keepout;
+        var strips = free & bands;
+        var short = strips.with_bbox_max(0, size + 1, false);
+        var full = (short + ((strips - short) & squares)).sized(-half_width).sized(half_width).rectilinear;
+        var most = (full & three_quarters).sized(-half_width).sized(half_width);
+        var some = (full & half).sized(-half_width).sized(half_width);
+        var few = (full & quarter).sized(-half_width).sized(half_width);
+        var room = ceiling * (die & _tile).area - (metal & _tile).area;
+        var choice = full.area <= room ? full : most.area <= room ? most : some.area <= room ? some : few.area <= room ? few : full - full;
+        var faults = choice.width_check(width).polygons(1) + choice.space_check(space).polygons(1);
+        _output(pieces, choice.not_interacting(faults))
+    """)
+    tiles.execute(f"{name} fill")
+    top.shapes(layout.layer(number, 22)).insert(pieces)
+    print(f"{name}: {pieces.count()} fill pieces, {pieces.area() * layout.dbu ** 2:.0f} um2")
 
 # topmetal1 and topmetal2
 top_metal_keepout = blocks.sized(um(3.0)) + trans.sized(um(4.9)) + no_metal_fill
