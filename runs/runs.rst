@@ -157,3 +157,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 9 router markers (Metal5 shorts); 51 antenna nets
      - -
      - r08_global_route_repair.rst
+   * - m3 fill (seal ring and fill on run m3's GDS)
+     - 838d321
+     - seal ring and fill, the kit's density deck
+     - -
+     - -
+     - -
+     - -
+     - density deck 0 markers (run m3: 16)
+     - -
+     - r09_density_fill.rst
