@@ -59,9 +59,6 @@ $(RESULTS)/5_route.odb:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 

@@ -115,5 +115,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The route reaches about ten markers by its tenth iteration and then barely moves (run p);
 # the rest is left to an ECO on the routed database (runs/r05_detailed_route.rst).
 export DETAILED_ROUTE_END_ITERATION = 10
-# Antennas are repaired on the global route (global_route_stage.tcl), not after the detailed route.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas are repaired on the global route (global_route_stage.tcl) with a 30% margin on the
+# ratio, and once more after the detailed route for what the estimate missed (43 nets in run n1).
+# In run m, rounds of repair after a congested route took it from 4 markers to 151; run n1's
+# route was clean.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

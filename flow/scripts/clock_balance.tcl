@@ -267,3 +267,64 @@ proc hte_split_clock_fanout {} {
   }
   utl::info FLW 943 "clock_balance: $split clock buffers over a fanout of 8 split in two"
 }
+
+# Balancing of the core clock's leaves on extracted parasitics (eco_stage.tcl).
+#
+# Balanced on placement parasitics, run n1's routed tree reached 3.20 ns at its latest sink
+# but 2.44 ns at its earliest, a skew of 0.76 ns against 0.6 (groups 2 and 3 spread 0.66 and
+# 0.51 ns on their own). Each leaf buffer whose earliest sink is more than the allowed skew
+# ahead of the latest sink of the whole tree gets a delay cell ahead of its input, sized so
+# that its own latest sink stays behind the tree's latest.
+proc hte_balance_leaves {window} {
+  set leaves [dict create]
+  set latest 0.0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set name [$driver getName]
+    if {[dict exists $leaves $name]} {
+      lassign [dict get $leaves $name] low high
+      dict set leaves $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    } else {
+      dict set leaves $name [list $arrival $arrival]
+    }
+  }
+  set floor [expr {$latest - $window}]
+  set block [ord::get_db_block]
+  set inserted 0
+  dict for {name span} $leaves {
+    lassign $span low high
+    set room [expr {$latest - $high}]
+    set deficit [expr {$floor - $low}]
+    if {$deficit <= 0.0} {
+      continue
+    }
+    # delay cells' slow-corner delays into a leaf buffer, measured in run n1's tree stage
+    set master ""
+    foreach {cell delay} {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.1} {
+      if {$delay <= $room && $delay <= $deficit + 0.1} {
+        set master $cell
+        break
+      }
+    }
+    if {$master eq ""} {
+      continue
+    }
+    hte_insert_delay [[$block findInst $name] findITerm A] $master
+    incr inserted
+  }
+  utl::info FLW 944 [format "clock_balance: latest sink %.3f ns, %d leaves below %.3f ns delayed" $latest $inserted $floor]
+}

@@ -23,12 +23,31 @@ set_false_path -to [get_clocks out_clk]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -global_routing
+repair_clock_nets
+# Run n1's sign-off found 122 pins over the slew limit and 14 over capacitance at the slow
+# corner after a clean repair here: the routed nets came out longer than their estimate.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+
+# Run n1 left this stage at +0.004 ns of setup and came out of the detailed route at -0.43 ns
+# (lane front, 17 endpoints), and 0.15 ns short of hold at SRAM write-data pins at the fast
+# corner, so the repair here keeps margins of 0.3 and 0.15 ns for the routing to take.
+set ::env(SETUP_SLACK_MARGIN) 0.3
+set ::env(HOLD_SLACK_MARGIN) 0.15
 repair_timing_helper
+
+# The core clock's leaves balanced on global-route parasitics (clock_balance.tcl): run n1's
+# routed tree spread 0.76 ns against 0.6, after balancing on placement parasitics alone.
+source $::env(HTE_FLOW)/scripts/clock_balance.tcl
+set ::hte_balance_cells 2000
+hte_balance_leaves 0.45
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 
 source $::env(HTE_FLOW)/scripts/scan_hold.tcl
 hte_scan_hold_repair
@@ -47,7 +66,7 @@ unset_path_exceptions -to [get_clocks out_clk]
 # the diodes and their reroutes took run m from 4 router markers to 151 (150 shorts) over the
 # further rounds of ten iterations. (In run p this repair had not finished one iteration in 20 minutes: the
 # unbuffered scan enable net of 6,855 pins; it is buffered since run m.)
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
