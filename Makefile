@@ -152,6 +152,7 @@ own-checks:
 	python3 scripts/xcheck_sim.py $(RESULTS)/6_final.odb
 	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --macros 9
 	python3 scripts/utilization.py $(RESULTS)/2_floorplan.odb
+	openroad -python -no_splash -exit scripts/top_layer_check.py $(RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/orfs build/signoff build/views build/floorplan
