@@ -23,7 +23,6 @@ set_false_path -to [get_clocks out_clk]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -global_routing
-repair_clock_nets
 # Run n1's sign-off found 122 pins over the slew limit and 14 over capacitance at the slow
 # corner after a clean repair here: the routed nets came out longer than their estimate.
 set ::env(SLEW_MARGIN) 20
