@@ -166,4 +166,54 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - density deck 0 markers (run m3: 16)
      - -
-     - r09_density_fill.rst
+     - r12_density_fill.rst
+   * - v1b (macro grid on run m3's placement)
+     - 0f4cbf2
+     - power grid and global route
+     - -
+     - -
+     - -
+     - 422
+     - -
+     - -
+     - r10_routing_resource.rst
+   * - q1 (run m3's netlist)
+     - 0f4cbf2
+     - floorplan, placement, tree, global route stage
+     - -
+     - -
+     - -
+     - 91
+     - -
+     - -
+     - r10_routing_resource.rst
+   * - q2 (on q1's placement)
+     - 4edcb17
+     - tree, global route stage with fifty congestion iterations
+     - -0.86 (flow timer, two corners)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r10_routing_resource.rst
+   * - n1
+     - aee8be7, 72fa118
+     - synthesis to sealed GDS; sign-off without function checks and DRC (SIGNOFF FAIL)
+     - -0.431 (lane front, sign-off parasitics)
+     - -2.655
+     - -0.148 (fast); shift -1.20 (slow)
+     - 0
+     - 0 router markers; 43 antenna nets; LVS clean
+     - 1,047,776
+     - r11_closure_n1.rst
+   * - e1 (repair on n1's routed database)
+     - defa1df, 284f49b
+     - stopped in the detailed route (DRT-1010, then 705,454 markers)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r11_closure_n1.rst
