@@ -77,6 +77,7 @@
   "bench": {
     "top": "hte_tb",
     "files": [
+      "tb/hte_tb_sram_pkg.sv",
       "tb/hte_tb_source.sv",
       "tb/hte_tb_sink.sv",
       "tb/hte_tb_spi.sv",
@@ -113,10 +114,10 @@
       "+test=short_after_long",
       "+test=stalls",
       "+test=resets",
-      "+test=resets +seed=2",
       "+test=idle_spi",
       "+test=tap",
-      "+test=mbist",
+      "+test=mbist_enable",
+      "+test=mbist_reset",
       "+test=scan_phase",
       "+test=scan_shift"
     ]

@@ -137,6 +137,22 @@ workload = "$power_run"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
+# The bench sees the part only at its pins. This second build of it binds a watch to
+# every SRAM macro's pins, for the macro's own rules (no access in the cycle before or
+# after a change of BIST_EN), which no pin of the part shows.
+[[extra_bench]]
+top = "hte_tb"
+files = [
+  "tb/hte_tb_sram_pkg.sv",
+  "tb/hte_tb_sram_watch.sv",
+  "tb/hte_tb_source.sv",
+  "tb/hte_tb_sink.sv",
+  "tb/hte_tb_spi.sv",
+  "tb/hte_tb_tap.sv",
+  "tb/hte_tb.sv",
+]
+plusargs = ["+test=mbist_enable +sram_watch", "+test=mbist_reset +sram_watch", "+test=tap +sram_watch"]
+
 # coverage exclusions: code that no legal input reaches
 [[coverage.exclude]]
 module = "hte_cxtvlc_rom"

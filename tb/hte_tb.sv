@@ -103,6 +103,7 @@ module hte_tb;
 
   // run state
   string test;
+  bit sram_watch;
   string case_dir;
   int seed;
   int errors;
@@ -126,7 +127,7 @@ module hte_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + u_sink.errors + u_spi.errors + u_tap.errors;
+    return errors + u_sink.errors + u_spi.errors + u_tap.errors + hte_tb_sram_pkg::errors;
   endfunction
 
   task automatic finish();
@@ -208,6 +209,7 @@ module hte_tb;
     reset_released = 1'b1;
 
   always @(negedge rst_n) begin
+    hte_tb_sram_pkg::resets++;
     reset_fell = $realtime;
     #0.5;
     if (reset_released && !outputs_cleared())
@@ -233,6 +235,20 @@ module hte_tb;
     if (watch_soft_reset && ready_low_cycles > 4 && out_valid !== 1'b0)
       error($sformatf("out_valid is high %0d cycles into a soft reset", ready_low_cycles));
   end
+
+  // the SRAM pin watch judges only a chip out of reset and out of test mode, since
+  // registers hold scan data from SCAN_MODE until the next rst_n outside it
+  bit scan_data;
+
+  always @(posedge u_tap.scan_mode)
+    scan_data = 1'b1;
+
+  always @(posedge rst_n)
+    if (!u_tap.scan_mode)
+      scan_data = 1'b0;
+
+  always @(rst_n or scan_data or reset_released)
+    hte_tb_sram_pkg::armed = reset_released && rst_n === 1'b1 && !scan_data;
 
   int ready_falls;
   int ready_rises;
@@ -660,7 +676,7 @@ module hte_tb;
     check_counters(0, blocks, 1'b0);
 
     section("rst_n in mid-traffic at random points");
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
       u_source.start(block_first[0], block_first[blocks]);
       u_sink.expect_frames(0, 0);
       u_sink.drop_beats();
@@ -791,7 +807,7 @@ module hte_tb;
     u_tap.load(IR_BYPASS);
     u_spi.write(REG_SCRATCH, 16'hC3A5);
     watch_soft_reset = 1'b1;
-    for (int trial = 0; trial < 2; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       // the port stops before the write, so that no old beat follows the soft reset
       u_source.start(block_first[0], block_first[blocks]);
       u_sink.drop_beats();
@@ -799,14 +815,14 @@ module hte_tb;
       u_source.halt();
       spi_value(REG_BLOCKS_IN, blocks_before);
       falls = ready_falls;
-      u_spi.write(REG_CTRL, trial == 0 ? 16'h0003 : 16'h0002);
+      u_spi.write(REG_CTRL, trial % 2 == 0 ? 16'h0003 : 16'h0002);
       if (ready_falls == falls)
         error("smp_ready did not fall after CTRL.soft_reset");
       send_blocks(0, blocks);
       wait_ready(64, "soft reset");
       wait_frames(100.0);
       spi_expect(REG_BLOCKS_IN, 16'hFFFF, 16'(blocks_before + blocks), "BLOCKS_IN across a soft reset");
-      spi_expect(REG_CTRL, 16'h0003, trial == 0 ? 16'h0001 : 16'h0000, "CTRL after soft reset");
+      spi_expect(REG_CTRL, 16'h0003, trial % 2 == 0 ? 16'h0001 : 16'h0000, "CTRL after soft reset");
       spi_expect(REG_SCRATCH, 16'hFFFF, 16'hC3A5, "SCRATCH after soft reset");
     end
     watch_soft_reset = 1'b0;
@@ -814,6 +830,21 @@ module hte_tb;
     u_tap.shift_dr(8, 128'h3C, captured);
     if (captured[7:0] !== 8'h78)
       error($sformatf("BYPASS after soft reset shifted 0x%02h, expected 0x78", captured[7:0]));
+
+    // the SPI write takes 2.5 us, so the soft reset comes in the middle of the long
+    // first block's second sweep
+    section("soft reset while a 64x64 block is swept");
+    load_case("short_after_long");
+    power_on();
+    u_source.start(block_first[0], block_first[blocks]);
+    u_sink.drop_beats();
+    wait (u_source.next >= block_first[1]);
+    #(3200.0 + real'($urandom_range(2000)));
+    u_source.halt();
+    u_spi.write(REG_CTRL, 16'h0003);
+    send_blocks(0, blocks);
+    wait_ready(64, "a soft reset in a sweep");
+    wait_frames(100.0);
   endtask
 
   // TAP
@@ -1126,23 +1157,59 @@ module hte_tb;
     u_tap.shift_dr(mbist_bits, 128'd1, captured);
   endtask
 
-  task automatic run_mbist();
+  // BIST_EN changes seen on every SRAM port since the mark
+  int rises_at_mark [hte_tb_sram_pkg::MAX_PORTS];
+  int falls_at_mark [hte_tb_sram_pkg::MAX_PORTS];
+
+  task automatic mark_enable_changes();
+    rises_at_mark = hte_tb_sram_pkg::enable_rises;
+    falls_at_mark = hte_tb_sram_pkg::enable_falls;
+  endtask
+
+  task automatic check_enable_changes(input int rises, input int falls, input string when);
+    int port_rises;
+    int port_falls;
+    if (!sram_watch)
+      return;
+    for (int p = 0; p < hte_tb_sram_pkg::ports; p++) begin
+      port_rises = hte_tb_sram_pkg::enable_rises[p] - rises_at_mark[p];
+      port_falls = hte_tb_sram_pkg::enable_falls[p] - falls_at_mark[p];
+      if (port_rises != rises || port_falls != falls)
+        error($sformatf("BIST_EN rose %0d and fell %0d times %s at %s, expected %0d and %0d",
+                        port_rises, port_falls, when, hte_tb_sram_pkg::port_name[p], rises, falls));
+    end
+  endtask
+
+  // one March C- run over every SRAM, with the TAP's poll and its synchronizers
+  function automatic real mbist_run_limit();
+    return 38400.0 * core_period + 22000.0;
+  endfunction
+
+  task automatic run_mbist_enable();
     logic running;
     logic done;
     logic [15:0] fail;
     realtime started;
     realtime first_run;
     int rises;
+    int falls_at_ready [hte_tb_sram_pkg::MAX_PORTS];
+    bit ready_seen;
+    realtime ready_at;
+    int nearest_access;
 
-    load_case("small");
+    load_case("short_after_long");
     power_on();
-
-    section("a run that starts in mid-traffic holds the datapath");
-    u_source.start(block_first[0], block_first[blocks]);
-    u_sink.drop_beats();
     u_tap.load(IR_MBIST);
     measure_mbist();
-    #(600.0 + real'($urandom_range(800)));
+
+    // the long first block's three sweeps of 512 cycles follow its last beat, and the
+    // start is aimed at the middle of the second, 6.5 us after that beat
+    section("a memory test started while a block is swept");
+    mark_enable_changes();
+    u_source.start(block_first[0], block_first[blocks]);
+    u_sink.drop_beats();
+    wait (u_source.next >= block_first[1]);
+    #(4600.0 + real'($urandom_range(2000)));
     mbist_start();
     started = $realtime;
     u_source.halt();
@@ -1151,22 +1218,54 @@ module hte_tb;
       error("smp_ready is high after MBIST started");
     rises = ready_rises;
 
+    if (sram_watch) begin
+      nearest_access = 1 << 30;
+      for (int p = 0; p < hte_tb_sram_pkg::ports; p++)
+        if (hte_tb_sram_pkg::idle_before_rise[p] < nearest_access)
+          nearest_access = hte_tb_sram_pkg::idle_before_rise[p];
+      if (nearest_access > 8)
+        error($sformatf("every SRAM port was idle for %0d cycles when BIST_EN rose, so the start met no traffic", nearest_access));
+      $display("mbist_enable: the last access before BIST_EN rose was %0d cycles earlier", nearest_access + 1);
+    end
+
     spi_expect(REG_STATUS, 16'h0008, 16'h0008, "STATUS while MBIST runs");
     u_spi.write(REG_SCRATCH, 16'h6B2D);
     spi_expect(REG_SCRATCH, 16'hFFFF, 16'h6B2D, "SCRATCH while MBIST runs");
 
+    // traffic waits at the port for the end of the test
+    send_blocks(0, blocks);
+    ready_seen = 1'b0;
+    fork
+      begin
+        wait (smp_ready === 1'b1);
+        falls_at_ready = hte_tb_sram_pkg::enable_falls;
+        ready_at = $realtime;
+        ready_seen = 1'b1;
+      end
+    join_none
     mbist_wait(started, running, fail);
     first_run = $realtime - started;
-    #1000.0;
-    if (ready_rises - rises > 1 || smp_ready !== 1'b1)
-      error($sformatf("smp_ready rose %0d times while MBIST ran and is %b after it", ready_rises - rises, smp_ready));
-
     if (running !== 1'b0 || fail !== 16'h0000)
       error($sformatf("MBIST finished with running %b and fail bits 0x%04h", running, fail));
-    $display("mbist: March C- over all SRAMs finished within %0.1f us", first_run / 1000.0);
+    $display("mbist_enable: March C- over all SRAMs finished within %0.1f us", first_run / 1000.0);
+    check_enable_changes(1, 1, "over a memory test");
+    if (!ready_seen)
+      error("smp_ready stayed low after the memory test");
+    else if (ready_at - started < 38400.0 * core_period)
+      error($sformatf("smp_ready rose %0.1f us after the start, before the memory test could have ended",
+                      (ready_at - started) / 1000.0));
+    else if (sram_watch)
+      for (int p = 0; p < hte_tb_sram_pkg::ports; p++)
+        if (falls_at_ready[p] == falls_at_mark[p])
+          error($sformatf("smp_ready rose before BIST_EN fell at %s", hte_tb_sram_pkg::port_name[p]));
+
+    section("the blocks waiting at the port are coded after the test");
+    wait_frames(100.0);
+    wait_quiet(1000.0);
     spi_expect(REG_STATUS, 16'h000F, 16'h0000, "STATUS after MBIST");
 
     section("a second run clears done and ignores a start while it runs");
+    mark_enable_changes();
     mbist_start();
     started = $realtime;
     u_tap.idle(4);
@@ -1181,10 +1280,80 @@ module hte_tb;
                       ($realtime - started) / 1000.0, first_run / 1000.0));
     if (running !== 1'b0 || fail !== 16'h0000)
       error($sformatf("the second MBIST run finished with running %b and fail bits 0x%04h", running, fail));
+    check_enable_changes(1, 1, "over a memory test with a second start");
 
     section("the datapath works after MBIST");
     u_sink.expect_frames(0, 0);
     wait_ready(64, "MBIST done");
+    send_blocks(0, blocks);
+    wait_frames(100.0);
+  endtask
+
+  task automatic run_mbist_reset();
+    logic running;
+    logic done;
+    logic [15:0] fail;
+    realtime started;
+    realtime elapsed;
+    int falls;
+
+    load_case("small");
+    power_on();
+    u_tap.load(IR_MBIST);
+    measure_mbist();
+
+    // rst_n rises four TCK cycles after the Update-DR that loads the request, then
+    // within the TCK cycle of it
+    for (int trial = 0; trial < 2; trial++) begin
+      section(trial == 0 ? "a start request loaded while rst_n is low, which stays low for four TCK cycles"
+                         : "a start request loaded while rst_n is low, which rises right after Update-DR");
+      mark_enable_changes();
+      rst_n = 1'b0;
+      #100.0;
+      mbist_start();
+      if (trial == 0)
+        u_tap.idle(4);
+      rst_n = 1'b1;
+      wait_ready(16, "rst_n rose over a memory test start loaded in reset");
+      falls = ready_falls;
+      #20000.0;
+      if (ready_falls != falls)
+        error("smp_ready fell after a reset that held a memory test start");
+      check_enable_changes(0, 0, "after a start loaded in reset");
+      mbist_status(running, done, fail);
+      if ({running, done} !== 2'b00)
+        error($sformatf("the MBIST register reads running %b, done %b after a start loaded in reset", running, done));
+      spi_expect(REG_STATUS, 16'h0008, 16'h0000, "STATUS after a start loaded in reset");
+      send_blocks(0, blocks);
+      wait_frames(100.0);
+    end
+
+    section("a soft reset written during a memory test leaves the test running");
+    u_spi.write(REG_SCRATCH, 16'h96C3);
+    mark_enable_changes();
+    mbist_start();
+    started = $realtime;
+    #(40000.0 + real'($urandom_range(160000)));
+    u_spi.write(REG_CTRL, 16'h0003);
+    mbist_status(running, done, fail);
+    if ({running, done} !== 2'b10)
+      error($sformatf("the memory test reads running %b, done %b right after a soft reset", running, done));
+    spi_expect(REG_STATUS, 16'h0008, 16'h0008, "STATUS right after a soft reset during a memory test");
+    mbist_wait(started, running, fail);
+    elapsed = $realtime - started;
+    $display("mbist_reset: the memory test with a soft reset finished within %0.1f us", elapsed / 1000.0);
+    if (elapsed > mbist_run_limit())
+      error($sformatf("the memory test with a soft reset took %0.1f us, one run takes at most %0.1f us",
+                      elapsed / 1000.0, mbist_run_limit() / 1000.0));
+    if (running !== 1'b0 || fail !== 16'h0000)
+      error($sformatf("the memory test with a soft reset finished with running %b and fail bits 0x%04h", running, fail));
+    check_enable_changes(1, 1, "over a memory test with a soft reset");
+    spi_expect(REG_CTRL, 16'h0003, 16'h0001, "CTRL after a soft reset during a memory test");
+    spi_expect(REG_SCRATCH, 16'hFFFF, 16'h96C3, "SCRATCH after a soft reset during a memory test");
+
+    section("the datapath works after it");
+    u_sink.expect_frames(0, 0);
+    wait_ready(64, "the memory test with a soft reset");
     send_blocks(0, blocks);
     wait_frames(100.0);
   endtask
@@ -1418,12 +1587,20 @@ module hte_tb;
     #1.0;
     run_start = $realtime;
 
+    // the SRAM pin watch, where it is bound, sits on every port of 8 + LANES macros
+    sram_watch = $test$plusargs("sram_watch");
+    if (sram_watch && (hte_tb_sram_pkg::ports < 10 || hte_tb_sram_pkg::ports > 14)) begin
+      $display("BENCH FAIL the SRAM pin watch is bound to %0d macro ports, expected 10 to 14", hte_tb_sram_pkg::ports);
+      $finish;
+    end
+
     case (test)
       "workload", "shapes", "budgets", "short_after_long", "stalls": run_case(test);
       "resets": run_resets();
       "idle_spi": run_idle_spi();
       "tap": run_tap();
-      "mbist": run_mbist();
+      "mbist_enable": run_mbist_enable();
+      "mbist_reset": run_mbist_reset();
       "scan_phase": run_scan_phase();
       "scan_shift": run_scan_shift();
       default: error($sformatf("unknown test %s", test));

@@ -10,7 +10,10 @@ module hte_tb_tap (
   localparam real BUDGET = 20.0;
   localparam real PERIOD = 50.0;
 
+  localparam logic [3:0] SCAN_MODE = 4'b0100;
+
   bit parked;
+  bit scan_mode;
   logic launched;
   bit launched_known;
   int errors;
@@ -21,6 +24,7 @@ module hte_tb_tap (
     tdi = 1'b0;
     trst_n = 1'b1;
     parked = 1'b1;
+    scan_mode = 1'b0;
     launched_known = 1'b0;
   end
 
@@ -38,6 +42,7 @@ module hte_tb_tap (
       report("tdo is not 0 right after trst_n fell");
     #(low_ns - 0.5);
     trst_n = 1'b1;
+    scan_mode = 1'b0;
     launched_known = 1'b0;
   endtask
 
@@ -90,6 +95,7 @@ module hte_tb_tap (
   task automatic reset_tms();
     for (int i = 0; i < 5; i++)
       step(1'b1);
+    scan_mode = 1'b0;
     step(1'b0);
   endtask
 
@@ -172,6 +178,7 @@ module hte_tb_tap (
   task automatic load(input logic [3:0] instruction);
     logic [127:0] captured;
     shift_ir(4, {124'd0, instruction}, captured);
+    scan_mode = instruction == SCAN_MODE;
     if (captured[3:0] !== 4'b0001)
       report($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
   endtask
