@@ -1,7 +1,7 @@
 hte_chip design review
 ======================
 
-The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way, which gave findings D10 and D11, and the changes made after the first synthesis and placement gave D12 to D17. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
+The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way. They gave findings D10 and D11, the changes after the first synthesis and placement gave D12 to D17, and the first sign-off gave D18. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
 
 Findings
 --------
@@ -93,13 +93,19 @@ Findings
    * - D16
      - An MBIST start acknowledged during a sweep raises BIST_EN on a macro that was read in the previous cycle, and the macro's datasheet allows no access one cycle before or after BIST_EN changes. The same holds when the run ends.
      - minor
-     - Open: the engine must hold every port idle for a cycle on both sides of the change of BIST_EN.
-     - not yet covered
+     - A run starts with 32 cycles of settling with ``BIST_EN`` low while the pipeline is held, and keeps two cycles with no access on each side of every change of ``BIST_EN`` at the macros. The pipeline is released four cycles after ``BIST_EN`` falls at the engine.
+     - run ``mbist_enable`` (start and end of a run during traffic, every macro's enables checked around each change), unit test ``tests/unit/mbist_tb.sv``
    * - D17
      - A start request loaded through the TAP while ``rst_n`` is low survives the reset, so a memory test of 38,400 cycles starts when ``rst_n`` rises and ``smp_ready`` stays low far longer than the reset rule allows. A soft reset written during a memory test has two outcomes in the interface reference.
      - minor
-     - Open: drop the request while the core domain is in reset, and let the engine ignore soft reset.
-     - not yet covered
+     - The engine counts the request as already high until its synchronizer has settled after reset, so a request held through reset is acknowledged and dropped. The engine has no soft-reset input, and the interface reference gives one outcome: the run continues unaffected.
+     - run ``mbist_reset``, unit test ``tests/unit/mbist_tb.sv`` (requests held through and raised during reset)
+
+   * - D18
+     - The MBIST engine drove every macro's BIST pins straight from its own bus registers. After routing, the write-data bit reached 576 ``BIST_DIN`` pins on nine SRAMs through a 15-stage buffer chain, and sign-off setup missed by 1.22 ns on 35 endpoints (TNS -20.38 ns) in func and mbist mode.
+     - serious
+     - Each wrapper registers the bus (``bist_en_q``, ``bist_men_q`` or ``bist_men_a_q`` and ``bist_men_b_q``, ``bist_wen_q``, ``bist_ren_q``, ``bist_addr_q``, ``bist_wdata_q``) and drives the macro's BIST pins from those flops alone, which are placed beside the macro. The engine delays the expected value by the same cycle.
+     - run ``mbist``, unit test ``tests/unit/mbist_tb.sv``, sign-off setup in func and mbist mode
 
 Checked and found sound
 -----------------------

@@ -234,7 +234,7 @@ In func mode gates 0 and 1 close while the lane stages behind them are idle (eve
 Port clocks
 ~~~~~~~~~~~
 
-smp_clk clocks the ingest's port side and the egress's output registers. ``out_clk`` is the smp_clk pad signal passed to the ``out_clk`` pad, so the output data travels with an echo of the clock that launched it. The smp_clk pad drives the ``smp_ready`` register alone and a kept buffer beside the pad, which roots the rest of the port domain on separate branches, each behind its own test clock mux. Beside the pad, two muxes feed the ingest's FIFO write side and its input registers, and a second kept buffer starts the trunk to the east edge. There, beside the ``out_clk`` pad, the trunk feeds the muxes of the egress's FIFO read side, its output registers and ``out_clk``. The input registers and the ``smp_ready`` register thus see a short branch from the pad rather than the latency of the whole domain's tree, which input hold and the ``smp_ready`` round trip cannot afford. The ``smp_ready`` flip-flop and the ``tdo`` flip-flop are offset registers in the timing setup, clocked from their pad clocks on branches of their own, because their round trips leave no room for a clock tree.
+smp_clk clocks the ingest's port side and the egress's output registers. ``out_clk`` is the smp_clk pad signal passed to the ``out_clk`` pad, so the output data travels with an echo of the clock that launched it. The smp_clk pad drives two cells beside it: the test clock mux of the ``smp_ready`` register, which feeds that register alone, and a kept buffer, which roots the rest of the port domain on separate branches, each behind its own test clock mux. Beside the pad, two muxes feed the ingest's FIFO write side and its input registers, and a second kept buffer starts the trunk to the east edge. There, beside the ``out_clk`` pad, the trunk feeds the muxes of the egress's FIFO read side, its output registers and ``out_clk``. The input registers and the ``smp_ready`` register thus see a short branch from the pad rather than the latency of the whole domain's tree, which input hold and the ``smp_ready`` round trip cannot afford. The ``smp_ready`` flip-flop and the ``tdo`` flip-flop are offset registers in the timing setup, clocked from their pad clocks on branches of their own with no clock buffer, because their round trips leave no room for a clock tree.
 
 Resets
 ------
@@ -250,7 +250,7 @@ The part has two reset pins (``rst_n`` and ``trst_n``) and two internal clears (
      - Keeps
      - Minimum length
    * - ``rst_n`` low
-     - core domain and port domain: every control register, both FIFOs, the SPI registers and counters, the MBIST engine
+     - core domain and port domain: every control register, both FIFOs, the SPI registers and counters, the MBIST engine and any start request held by the TAP
      - SRAM contents (treated as empty), TAP
      - 40 ns
    * - ``trst_n`` low
@@ -262,7 +262,7 @@ The part has two reset pins (``rst_n`` and ``trst_n``) and two internal clears (
      - SPI registers, counters, TAP
      - self-timed
    * - MBIST run
-     - the same as ``CTRL.soft_reset``, for the whole run
+     - the same as ``CTRL.soft_reset``, for the whole run, which a soft reset does not interrupt
      - SPI registers, counters, TAP
      - run length
 
@@ -393,14 +393,49 @@ After rising TCK the previous TDO bit stays valid for the output hold time of th
 Memory BIST
 -----------
 
-The MBIST engine (``hte_mbist``) runs March C- at core speed over the nine SRAMs, one at a time, through each wrapper's BIST port, in the order of the fail bits: the four sample SRAMs, the two MagSgn SRAMs, the two MEL/VLC SRAMs and the row store of each lane. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0). The data backgrounds are all zeros and all ones. Each wrapper's collar compares the word read in the previous cycle with the expected value and keeps a sticky fail bit. The TAP's MBIST instruction starts a run and reads back the running and done flags and one fail bit per SRAM. While the engine runs the coding pipeline is held as in a soft reset and ``smp_ready`` is low, so a run must only be started while the part is idle.
+The MBIST engine (``hte_mbist``) runs March C- at core speed over the nine SRAMs, one at a time, through each wrapper's BIST port, in the order of the fail bits: the four sample SRAMs, the two MagSgn SRAMs, the two MEL/VLC SRAMs and the row store of each lane. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0). The data backgrounds are all zeros and all ones. Each wrapper registers the engine's bus in flip-flops beside its macro (``bist_*_q``), which alone drive the macro's BIST pins, so a BIST operation reaches the macro one cycle after the engine issues it. The collar compares the word read in the previous cycle with the expected value, which the engine delays by the same cycle, and keeps a sticky fail bit. The TAP's MBIST instruction starts a run and reads back the running and done flags and one fail bit per SRAM. While the engine runs the coding pipeline is held as in a soft reset and ``smp_ready`` is low, so a run must only be started while the part is idle.
 
-March C- takes ten operations per word. A run therefore needs about ``10 x (6 x 512 + 3 x 256) = 38,400`` core cycles, which is 0.33 ms at 118 MHz.
+The macros allow no read or write in the cycle before and the cycle after a change of ``BIST_EN``. A run therefore passes through five phases, and ``running`` is 1 from the start of the first to the end of the last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Phase
+     - Cycles
+     - ``BIST_EN``
+     - Purpose
+   * - settle
+     - 32
+     - 0
+     - the held pipeline ends its SRAM accesses, including a sweep cut short by the start (the lanes' flush length)
+   * - enter
+     - 2
+     - 1
+     - no access
+   * - test
+     - 38,400
+     - 1
+     - March C-
+   * - leave
+     - 2
+     - 1
+     - no access
+   * - exit
+     - 4
+     - 0
+     - no access, and the collars finish their last compares before ``done`` rises
+
+The wrapper stage delays ``BIST_EN`` and the BIST accesses alike. At every macro the functional and BIST enables of each port (``A_MEN``, ``A_BIST_MEN`` and, on the row store, ``B_MEN`` and ``B_BIST_MEN``) are thus all low on the two rising edges before and the two rising edges after each change of ``BIST_EN``. The pipeline resumes only after ``running`` falls, two cycles after the last change at the macros.
+
+March C- takes ten operations per word, ``10 x (6 x 512 + 3 x 256) = 38,400`` cycles, and a run holds ``running`` at 1 for 38,440 core cycles, which is 0.33 ms at 118 MHz.
+
+The engine starts on a rising edge of the synchronized TAP request and acknowledges the request while it is high. After reset the synchronizer reads 0 for two cycles whatever the TAP holds, so the engine counts the request as already high until then. A request that the TAP loaded while ``rst_n`` was low is therefore acknowledged and dropped and starts no run. ``CTRL.soft_reset`` does not reach the engine. A soft reset written during a run leaves the run and its fail bits as they would be without it, and its clear of the pipeline is contained in the hold of the run.
 
 Scan
 ----
 
-The TAP's SCAN_MODE instruction sets ``test_mode``. In test mode ``smp_valid`` is ``scan_en``, ``smp_data[7:0]`` are the eight scan inputs and ``out_data[7:0]`` the eight scan outputs. The port domain's flip-flops take their group's clock through a test clock mux, and all resets are taken from ``rst_n`` directly. The only unscanned registers are the TAP flip-flops, the shift phase counter, the first stages of the reset synchronizers and the ``smp_ready`` offset register. That register stays on the smp_clk pad in test mode, so it holds while smp_clk is stopped and loads from the group-2 port logic on the next rising smp_clk edge. Its value in shift mode follows the scan data and carries no meaning.
+The TAP's SCAN_MODE instruction sets ``test_mode``. In test mode ``smp_valid`` is ``scan_en``, ``smp_data[7:0]`` are the eight scan inputs and ``out_data[7:0]`` the eight scan outputs. Every flip-flop of the port domain, the ``smp_ready`` offset register included, takes its group's clock through a test clock mux, and all resets are taken from ``rst_n`` directly, so no register takes smp_clk in test mode. The only unscanned registers are the TAP flip-flops, the shift phase counter, the first stages of the reset synchronizers and the ``smp_ready`` register. ``smp_ready`` loads from the group-2 port logic at every group-2 clock edge. Its value in shift mode follows the scan data and carries no meaning, and in capture it is captured with group 2. Its pin is timed against ``shift_clk2`` in shift mode and against core_clk in capture.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +463,8 @@ The TAP's SCAN_MODE instruction sets ``test_mode``. In test mode ``smp_valid`` i
      - east and north
 
 The groups are regions of the floorplan, with flip-flop counts within 15% of each other where the units allow. Lanes are split between groups 0 and 1 by pipeline stage. The front of lane k is on group ``k mod 2``, and so are its streams, except that the streams of the last lane go to the other group when ``LANES`` is odd. No group is empty at any value of ``LANES``, and clock gates 0 and 1 both follow the lane enables of the stages behind them. The chains are stitched by placement after global placement, two per group, and no chain crosses a group or ends on a synchronizer's first stage. Chain c runs from ``smp_data[c]`` to ``out_data[c]``, and group g holds chains 2g and 2g+1. Chain lengths within a group differ by at most one flip-flop.
+
+At ``LANES`` = 1 the groups hold 1,195, 2,034, 1,873 and 1,751 scan flip-flops, so group 0 is 41% below group 1 and the 15% balance is not met. Gates 0 and 1 close in func mode while the lane is idle, so only the lane's 3,229 flip-flops can be clocked by them, and the 3,624 flip-flops of the units that must keep running (FIFOs, sample and stream buffers, sequencer, egress, SPI, MBIST) share gates 2 and 3. Halved exactly, the lane groups would still be 11% below the others. The lane is divided at its module boundaries, with the front and the row store on group 0 and every stream packer on group 1. The longest chain sets the test time, because each group shifts on one pad cycle in four. Loading a pattern takes 4 x 1,017 = 4,068 pad cycles (40.7 us at 100 MHz), against 4 x 857 = 3,428 (34.3 us) with equal chains, so shift takes 19% longer than with balanced groups.
 
 Shift
 ~~~~~
@@ -542,7 +579,7 @@ At the slowest point of its table the 512x64 read leaves 0.96 ns for clock skew 
 Port paths
 ~~~~~~~~~~
 
-The ``smp_ready`` round trip runs from the smp_clk pad through the offset register to the 16 mA output pad into 5 pF. With an output delay of 4.5 ns and 0.3 ns uncertainty it must finish within 5.2 ns, and it is estimated at 4.4 to 5.0 ns. The data inputs have 10 - 4.0 - 0.3 = 5.7 ns from the pad to the port register in the strip. The ``out_clk`` echo has about -0.4 ns of hold at the fast corner from the difference between the pads' rise and fall delays, and small hold delays are added for it. Input hold with a minimum input delay of 0.0 ns takes about 1.7 ns of delay cells on each of the 34 port inputs.
+The ``smp_ready`` round trip runs from the smp_clk pad through the offset register's test clock mux and the register to the 16 mA output pad into 5 pF. With an output delay of 4.5 ns and 0.3 ns uncertainty it must finish within 5.2 ns, and it is estimated at 4.4 to 5.0 ns. The data inputs have 10 - 4.0 - 0.3 = 5.7 ns from the pad to the port register in the strip. The ``out_clk`` echo has about -0.4 ns of hold at the fast corner from the difference between the pads' rise and fall delays, and small hold delays are added for it. Input hold with a minimum input delay of 0.0 ns takes about 1.7 ns of delay cells on each of the 34 port inputs.
 
 IR drop
 ~~~~~~~
