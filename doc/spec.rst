@@ -464,6 +464,8 @@ The TAP's SCAN_MODE instruction sets ``test_mode``. In test mode ``smp_valid`` i
 
 The groups are regions of the floorplan, with flip-flop counts within 15% of each other where the units allow. Lanes are split between groups 0 and 1 by pipeline stage. The front of lane k is on group ``k mod 2``, and so are its streams, except that the streams of the last lane go to the other group when ``LANES`` is odd. No group is empty at any value of ``LANES``, and clock gates 0 and 1 both follow the lane enables of the stages behind them. The chains are stitched by placement after global placement, two per group, and no chain crosses a group or ends on a synchronizer's first stage. Chain c runs from ``smp_data[c]`` to ``out_data[c]``, and group g holds chains 2g and 2g+1. Chain lengths within a group differ by at most one flip-flop.
 
+In test mode ``out_data[c]`` shows the last flip-flop of chain c. Not every flip-flop has a reset, so the eight scan outputs are undefined after ``rst_n`` until the chains have been shifted. The output pins above them keep their functional drivers (``out_data[15:8]`` and ``out_valid`` from the egress's output registers, ``smp_ready`` from its offset register, ``spi_miso`` from the SPI slave), and all of them are 0 while ``rst_n`` is low. While shifting, those registers hold scan data, so the output port carries no frame in test mode. The RTL ties the scan outputs to 0, because the chains exist only in the netlist after scan stitching.
+
 At ``LANES`` = 1 the groups hold 1,195, 2,034, 1,873 and 1,751 scan flip-flops, so group 0 is 41% below group 1 and the 15% balance is not met. Gates 0 and 1 close in func mode while the lane is idle, so only the lane's 3,229 flip-flops can be clocked by them, and the 3,624 flip-flops of the units that must keep running (FIFOs, sample and stream buffers, sequencer, egress, SPI, MBIST) share gates 2 and 3. Halved exactly, the lane groups would still be 11% below the others. The lane is divided at its module boundaries, with the front and the row store on group 0 and every stream packer on group 1. The longest chain sets the test time, because each group shifts on one pad cycle in four. Loading a pattern takes 4 x 1,017 = 4,068 pad cycles (40.7 us at 100 MHz), against 4 x 857 = 3,428 (34.3 us) with equal chains, so shift takes 19% longer than with balanced groups.
 
 Shift

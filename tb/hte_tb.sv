@@ -196,8 +196,12 @@ module hte_tb;
     end
   end
 
+  // in SCAN_MODE out_data[7:0] show the chains' last flip-flops, which are
+  // undefined until shifted
   function automatic bit outputs_cleared();
-    return smp_ready === 1'b0 && out_valid === 1'b0 && out_data === 16'h0000 && spi_miso === 1'b0;
+    logic [15:0] judged;
+    judged = u_tap.scan_mode ? 16'hFF00 : 16'hFFFF;
+    return smp_ready === 1'b0 && out_valid === 1'b0 && (out_data & judged) === 16'h0000 && spi_miso === 1'b0;
   endfunction
 
   // from a random start the first fall of rst_n may meet reset nets that are
@@ -262,19 +266,17 @@ module hte_tb;
   always @(negedge smp_ready)
     ready_falls++;
 
-  // smp_ready is clocked by the smp_clk pad in every mode, so apart from a reset
-  // it may change only at a rising smp_clk edge, whatever core_clk does
+  // smp_ready changes only at a clock edge of its register: smp_clk in functional
+  // mode, group 2's clock in SCAN_MODE (checked with the shift phases further down)
   bit watch_ready;
   realtime smp_rise;
+  realtime core_rise;
 
   always @(posedge smp_clk)
     smp_rise = $realtime;
 
-  always @(smp_ready) begin
-    if (watch_ready && rst_n === 1'b1 && $realtime - smp_rise > 0.5)
-      error($sformatf("smp_ready changed to %b %0.1f ns after the last rising edge of smp_clk",
-                      smp_ready, $realtime - smp_rise));
-  end
+  always @(posedge core_clk)
+    core_rise = $realtime;
 
   initial begin
     forever begin
@@ -1053,9 +1055,9 @@ module hte_tb;
       error($sformatf("output pads after EXTEST read 0x%05h", output_pins()));
     u_sink.expect_frames(0, 0);
 
-    // the clear handshake completes on core_clk edges alone, so the first smp_clk
-    // edge already finds the port logic ready
-    section("SCAN_MODE clocks the port logic from the core clock and smp_ready from smp_clk");
+    // in SCAN_MODE rst_n reaches the port logic directly and group 2 clocks it, so
+    // the clear handshake completes and smp_ready rises with smp_clk stopped
+    section("SCAN_MODE clocks the port logic and smp_ready from the core clock");
     stop_smp_clock();
     pulse_reset(40.0);
     #1000.0;
@@ -1065,16 +1067,12 @@ module hte_tb;
     u_tap.park();
     watch_ready = 1'b1;
     wait_core(64);
-    if (smp_ready !== 1'b0)
-      error("smp_ready rose in SCAN_MODE with core_clk running and smp_clk stopped");
+    if (smp_ready !== 1'b1)
+      error("smp_ready did not rise in SCAN_MODE with scan_en low, core_clk running and smp_clk stopped");
     pulse_smp_clock();
-    if (smp_ready !== 1'b1) begin
-      error("smp_ready did not rise on the first smp_clk edge in SCAN_MODE with scan_en low and core_clk running");
-    end else begin
-      wait_core(64);
-      if (smp_ready !== 1'b1)
-        error("smp_ready fell in SCAN_MODE with scan_en low and smp_clk stopped");
-    end
+    wait_core(64);
+    if (smp_ready !== 1'b1)
+      error("smp_ready fell in SCAN_MODE with scan_en low");
     check_bypass("under SCAN_MODE");
 
     // registers are undefined after test mode until rst_n is pulsed
@@ -1365,6 +1363,21 @@ module hte_tb;
   bit watch_phase;
   logic [7:0] previous_scan_out;
 
+  always @(smp_ready) begin
+    int edge_index;
+    if (watch_ready && rst_n === 1'b1) begin
+      edge_index = int'(($realtime - shift_origin) / core_period);
+      if (!u_tap.scan_mode && $realtime - smp_rise > 0.5)
+        error($sformatf("smp_ready changed to %b %0.1f ns after the last rising edge of smp_clk",
+                        smp_ready, $realtime - smp_rise));
+      else if (u_tap.scan_mode && $realtime - core_rise > 0.5)
+        error($sformatf("smp_ready changed to %b in SCAN_MODE %0.1f ns after the last rising edge of core_clk",
+                        smp_ready, $realtime - core_rise));
+      else if (u_tap.scan_mode && watch_phase && edge_index % 4 != 2)
+        error($sformatf("smp_ready changed on shift edge %0d, which is not a group 2 edge", edge_index));
+    end
+  end
+
   // scan output c belongs to group c / 2
   always @(out_data[7:0]) begin
     int edge_index;
@@ -1395,17 +1408,9 @@ module hte_tb;
     rst_n = 1'b1;
     u_source.pin(1'b1, 32'h0000_00FF);
     wait_core(64);
-    #1.0;
-    if (smp_ready !== 1'b0)
-      error("smp_ready rose in shift with smp_clk stopped");
 
-    // the port logic has finished its clear handshake on group 2 shift edges
+    // smp_ready holds scan data now, and an smp_clk edge must not move it
     pulse_smp_clock();
-    if (smp_ready !== 1'b1)
-      error("smp_ready did not rise on the first smp_clk edge after 64 shift edges");
-    else
-      $display("smp_ready rose on the first smp_clk edge after %0d shift and %0d capture edges in reset and 64 shift edges out of it",
-               shift_edges, capture_edges);
     wait_core(8);
     watch_phase = 1'b0;
     u_source.pin(1'b0, 32'h0000_00FF);
@@ -1415,35 +1420,30 @@ module hte_tb;
     load_case("small");
     power_on();
 
+    // the output port carries no frame in test mode
     section("test mode with the port clock stopped");
     stop_smp_clock();
     check_echo = 1'b0;
-    watch_ready = 1'b1;
     u_source.pin(1'b0, 32'h0000_00FF);
     u_tap.load(IR_SCAN_MODE);
     u_tap.park();
+    u_sink.drop_beats();
+    watch_ready = 1'b1;
     core_period = 10.0;
     wait_core(4);
-    if (smp_ready !== 1'b1)
-      error("smp_ready fell when SCAN_MODE was loaded with smp_clk stopped");
 
-    // rst_n reaches smp_ready directly in test mode, and the clear handshake
-    // then runs on the group clocks while smp_ready waits for smp_clk
-    section("capture: all groups clock together, smp_ready waits for smp_clk");
+    // rst_n reaches the port logic directly in test mode, and the clear handshake
+    // runs on the group clocks, so smp_ready rises on a group 2 edge without smp_clk
+    section("capture: all groups clock together, smp_ready follows group 2");
     pulse_reset(40.0);
     wait_core(64);
-    if (smp_ready !== 1'b0)
-      error("smp_ready rose in capture with smp_clk stopped");
+    #1.0;
+    if (smp_ready !== 1'b1)
+      error("smp_ready did not rise in 64 capture edges after rst_n with smp_clk stopped");
     pulse_smp_clock();
-    if (smp_ready !== 1'b1) begin
-      error("smp_ready did not rise on the first smp_clk edge in capture with scan_en low");
-    end else begin
-      wait_core(64);
-      if (smp_ready !== 1'b1)
-        error("smp_ready fell in capture with smp_clk stopped");
-    end
+    wait_core(8);
 
-    section("shift: no core_clk edge moves smp_ready");
+    section("shift: smp_ready and the scan outputs move only on their own group's edges");
     release_in_shift(5, 3);
     release_in_shift(6, 1);
     release_in_shift(0, 2);
