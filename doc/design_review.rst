@@ -89,12 +89,12 @@ Findings
      - Each SRAM collar compared the macro's read data through a 64-bit reduction in the same cycle, after a 6.9 ns read. The placed design missed setup by 2.19 ns there.
      - serious
      - The collar captures the read word at the pin edge and compares it a cycle later.
-     - flow run ``runs/r02_first_place.rst``, run ``mbist``
+     - flow run ``runs/r02_first_place.rst``, run ``mbist_enable``
    * - D16
      - An MBIST start acknowledged during a sweep raises BIST_EN on a macro that was read in the previous cycle, and the macro's datasheet allows no access one cycle before or after BIST_EN changes. The same holds when the run ends.
      - minor
      - A run starts with 32 cycles of settling with ``BIST_EN`` low while the pipeline is held, and keeps two cycles with no access on each side of every change of ``BIST_EN`` at the macros. The pipeline is released four cycles after ``BIST_EN`` falls at the engine.
-     - run ``mbist_enable`` (start and end of a run during traffic, every macro's enables checked around each change), unit test ``tests/unit/mbist_tb.sv``
+     - run ``mbist_enable`` (a run started in the middle of a sweep, blocks waiting at the port for its end), the same run in the extra bench with the SRAM pin watch (``+sram_watch``, every port's enables checked on the edge before and after each change of ``BIST_EN``), unit test ``tests/unit/mbist_tb.sv``
    * - D17
      - A start request loaded through the TAP while ``rst_n`` is low survives the reset, so a memory test of 38,400 cycles starts when ``rst_n`` rises and ``smp_ready`` stays low far longer than the reset rule allows. A soft reset written during a memory test has two outcomes in the interface reference.
      - minor
@@ -105,7 +105,7 @@ Findings
      - The MBIST engine drove every macro's BIST pins straight from its own bus registers. After routing, the write-data bit reached 576 ``BIST_DIN`` pins on nine SRAMs through a 15-stage buffer chain, and sign-off setup missed by 1.22 ns on 35 endpoints (TNS -20.38 ns) in func and mbist mode.
      - serious
      - Each wrapper registers the bus (``bist_en_q``, ``bist_men_q`` or ``bist_men_a_q`` and ``bist_men_b_q``, ``bist_wen_q``, ``bist_ren_q``, ``bist_addr_q``, ``bist_wdata_q``) and drives the macro's BIST pins from those flops alone, which are placed beside the macro. The engine delays the expected value by the same cycle.
-     - run ``mbist``, unit test ``tests/unit/mbist_tb.sv``, sign-off setup in func and mbist mode
+     - run ``mbist_enable``, unit test ``tests/unit/mbist_tb.sv``, sign-off setup in func and mbist mode
 
 Checked and found sound
 -----------------------

@@ -114,6 +114,9 @@ def stalls() -> list[Block]:
     rejected = [Block(uniform_block(seed, 2, 8), 0, LARGEST_BUDGET) for seed in range(603, 607)]
     return [
         Block(np.full((16, 16), 0xFFFF, dtype=np.uint16), 0, LARGEST_BUDGET),
+        # every sample -2048 makes every MagSgn bit a one, 96 to a quad pair, so a
+        # stuffed byte follows every 0xFF and byte starts pass every offset of the pair
+        Block(np.full((32, 32), 0x8800, dtype=np.uint16), 0, LARGEST_BUDGET),
         Block(thin_column_block(601, 32, 32), 0, LARGEST_BUDGET),
         *rejected,
         Block(sparse_block(606, 32, 32, 0.15, 200), 0, LARGEST_BUDGET),

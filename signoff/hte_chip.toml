@@ -137,8 +137,9 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 # The bench sees the part only at its pins. This second build of it binds a watch to
-# every SRAM macro's pins, for the macro's own rules (no access in the cycle before or
-# after a change of BIST_EN), which no pin of the part shows.
+# every SRAM macro's pins, for what no pin of the part shows: the macro's own rule (no
+# access in the cycle before or after a change of BIST_EN), at most two sample buffer
+# reads per cycle, and each macro clock following its group's gate in test mode.
 [[extra_bench]]
 top = "hte_tb"
 files = [
@@ -150,7 +151,12 @@ files = [
   "tb/hte_tb_tap.sv",
   "tb/hte_tb.sv",
 ]
-plusargs = ["+test=mbist_enable +sram_watch", "+test=mbist_reset +sram_watch", "+test=tap +sram_watch"]
+plusargs = [
+  "+test=mbist_enable +sram_watch",
+  "+test=mbist_reset +sram_watch",
+  "+test=tap +sram_watch",
+  "+test=scan_phase +sram_watch",
+]
 
 # coverage exclusions: code that no legal input reaches
 [[coverage.exclude]]

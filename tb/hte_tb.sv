@@ -1178,6 +1178,13 @@ module hte_tb;
     end
   endtask
 
+  function automatic int sram_accesses();
+    int count = 0;
+    for (int p = 0; p < hte_tb_sram_pkg::ports; p++)
+      count += hte_tb_sram_pkg::accesses[p];
+    return count;
+  endfunction
+
   // one March C- run over every SRAM, with the TAP's poll and its synchronizers
   function automatic real mbist_run_limit();
     return 38400.0 * core_period + 22000.0;
@@ -1193,7 +1200,7 @@ module hte_tb;
     int falls_at_ready [hte_tb_sram_pkg::MAX_PORTS];
     bit ready_seen;
     realtime ready_at;
-    int nearest_access;
+    int accesses_at_start;
 
     load_case("short_after_long");
     power_on();
@@ -1208,23 +1215,18 @@ module hte_tb;
     u_sink.drop_beats();
     wait (u_source.next >= block_first[1]);
     #(4600.0 + real'($urandom_range(2000)));
+    accesses_at_start = -sram_accesses();
     mbist_start();
     started = $realtime;
+    accesses_at_start += sram_accesses();
     u_source.halt();
     u_tap.idle(4);
     if (smp_ready !== 1'b0)
       error("smp_ready is high after MBIST started");
     rises = ready_rises;
 
-    if (sram_watch) begin
-      nearest_access = 1 << 30;
-      for (int p = 0; p < hte_tb_sram_pkg::ports; p++)
-        if (hte_tb_sram_pkg::idle_before_rise[p] < nearest_access)
-          nearest_access = hte_tb_sram_pkg::idle_before_rise[p];
-      if (nearest_access > 8)
-        error($sformatf("every SRAM port was idle for %0d cycles when BIST_EN rose, so the start met no traffic", nearest_access));
-      $display("mbist_enable: the last access before BIST_EN rose was %0d cycles earlier", nearest_access + 1);
-    end
+    if (sram_watch && accesses_at_start == 0)
+      error("no SRAM port was accessed in the TAP shift that started the memory test, so the start met no traffic");
 
     spi_expect(REG_STATUS, 16'h0008, 16'h0008, "STATUS while MBIST runs");
     u_spi.write(REG_SCRATCH, 16'h6B2D);
@@ -1390,6 +1392,25 @@ module hte_tb;
     previous_scan_out = out_data[7:0];
   end
 
+  // SRAM clock pins follow their group's gate
+  int clocks_at_mark [hte_tb_sram_pkg::MAX_PORTS];
+
+  task automatic mark_sram_clocks();
+    clocks_at_mark = hte_tb_sram_pkg::clock_edges;
+  endtask
+
+  task automatic check_sram_clocks(input int expected, input int core_edges, input string when);
+    int count;
+    if (!sram_watch)
+      return;
+    for (int p = 0; p < hte_tb_sram_pkg::ports; p++) begin
+      count = hte_tb_sram_pkg::clock_edges[p] - clocks_at_mark[p];
+      if (count != expected)
+        error($sformatf("%s clocked %0d times in %0d core_clk edges %s, expected %0d",
+                        hte_tb_sram_pkg::port_name[p], count, core_edges, when, expected));
+    end
+  endtask
+
   task automatic release_in_shift(input int shift_edges, input int capture_edges);
     rst_n = 1'b0;
     #0.5;
@@ -1407,7 +1428,10 @@ module hte_tb;
     watch_phase = 1'b1;
     rst_n = 1'b1;
     u_source.pin(1'b1, 32'h0000_00FF);
+    mark_sram_clocks();
     wait_core(64);
+    #1.0;
+    check_sram_clocks(16, 64, "of shift");
 
     // smp_ready holds scan data now, and an smp_clk edge must not move it
     pulse_smp_clock();
@@ -1436,8 +1460,11 @@ module hte_tb;
     // runs on the group clocks, so smp_ready rises on a group 2 edge without smp_clk
     section("capture: all groups clock together, smp_ready follows group 2");
     pulse_reset(40.0);
+    @(negedge core_clk);
+    mark_sram_clocks();
     wait_core(64);
     #1.0;
+    check_sram_clocks(64, 64, "of capture");
     if (smp_ready !== 1'b1)
       error("smp_ready did not rise in 64 capture edges after rst_n with smp_clk stopped");
     pulse_smp_clock();

@@ -12,8 +12,12 @@ package hte_tb_sram_pkg;
   int clock_edges [MAX_PORTS];
   int enable_rises [MAX_PORTS];
   int enable_falls [MAX_PORTS];
-  int idle_before_rise [MAX_PORTS];
+  int accesses [MAX_PORTS];
   int errors;
+
+  // sample buffer reads in the current cycle
+  realtime sample_read_time;
+  int sample_reads;
 
   function automatic void report(input string message);
     errors++;

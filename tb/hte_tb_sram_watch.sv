@@ -3,6 +3,7 @@
 module hte_tb_sram_port_watch (
   input logic clk,
   input logic men,
+  input logic ren,
   input logic bist_en,
   input logic bist_men
 );
@@ -10,17 +11,24 @@ module hte_tb_sram_port_watch (
   import hte_tb_sram_pkg::*;
 
   int index;
+  bit sample_buffer;
   bit seen;
   logic enable_before;
   logic busy_before;
   int resets_before;
-  int idle_edges;
 
   initial begin
     index = register_port($sformatf("%m"));
+    sample_buffer = has_text(port_name[index], "u_sbuf.");
     seen = 1'b0;
-    idle_edges = 0;
   end
+
+  function automatic bit has_text(input string name, input string text);
+    for (int i = 0; i + text.len() <= name.len(); i++)
+      if (name.substr(i, i + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(posedge clk) begin
     logic busy;
@@ -35,13 +43,23 @@ module hte_tb_sram_port_watch (
       if (busy !== 1'b0)
         report($sformatf("%s accessed in the first cycle after BIST_EN changed to %b", port_name[index], bist_en));
     end
-    if (seen && bist_en === 1'b1 && enable_before === 1'b0) begin
+    if (seen && bist_en === 1'b1 && enable_before === 1'b0)
       enable_rises[index]++;
-      idle_before_rise[index] = idle_edges;
-    end
     if (seen && bist_en === 1'b0 && enable_before === 1'b1)
       enable_falls[index]++;
-    idle_edges = (busy === 1'b0) ? idle_edges + 1 : 0;
+    if (men === 1'b1 && bist_en === 1'b0)
+      accesses[index]++;
+
+    // a sweep reads one even and one odd word per cycle
+    if (armed && sample_buffer && men === 1'b1 && ren === 1'b1 && bist_en === 1'b0) begin
+      if (sample_read_time != $realtime) begin
+        sample_read_time = $realtime;
+        sample_reads = 0;
+      end
+      sample_reads++;
+      if (sample_reads > 2)
+        report($sformatf("%0d sample buffer SRAMs read in one cycle", sample_reads));
+    end
 
     seen = 1'b1;
     enable_before = bist_en;
@@ -56,10 +74,12 @@ module hte_tb_sram_watch #(
 ) (
   input logic a_clk,
   input logic a_men,
+  input logic a_ren,
   input logic a_bist_en,
   input logic a_bist_men,
   input logic b_clk,
   input logic b_men,
+  input logic b_ren,
   input logic b_bist_en,
   input logic b_bist_men
 );
@@ -67,6 +87,7 @@ module hte_tb_sram_watch #(
   hte_tb_sram_port_watch u_port_a (
     .clk      (a_clk),
     .men      (a_men),
+    .ren      (a_ren),
     .bist_en  (a_bist_en),
     .bist_men (a_bist_men)
   );
@@ -75,6 +96,7 @@ module hte_tb_sram_watch #(
     hte_tb_sram_port_watch u_port_b (
       .clk      (b_clk),
       .men      (b_men),
+      .ren      (b_ren),
       .bist_en  (b_bist_en),
       .bist_men (b_bist_men)
     );
@@ -84,16 +106,16 @@ endmodule
 
 // every macro, in RTL and in netlists alike, by its kit module name
 bind RM_IHPSG13_1P_512x64_c2_bm_bist hte_tb_sram_watch u_tb_watch (
-  .a_clk (A_CLK), .a_men (A_MEN), .a_bist_en (A_BIST_EN), .a_bist_men (A_BIST_MEN),
-  .b_clk (1'b0), .b_men (1'b0), .b_bist_en (1'b0), .b_bist_men (1'b0)
+  .a_clk (A_CLK), .a_men (A_MEN), .a_ren (A_REN), .a_bist_en (A_BIST_EN), .a_bist_men (A_BIST_MEN),
+  .b_clk (1'b0), .b_men (1'b0), .b_ren (1'b0), .b_bist_en (1'b0), .b_bist_men (1'b0)
 );
 
 bind RM_IHPSG13_1P_256x32_c2_bm_bist hte_tb_sram_watch u_tb_watch (
-  .a_clk (A_CLK), .a_men (A_MEN), .a_bist_en (A_BIST_EN), .a_bist_men (A_BIST_MEN),
-  .b_clk (1'b0), .b_men (1'b0), .b_bist_en (1'b0), .b_bist_men (1'b0)
+  .a_clk (A_CLK), .a_men (A_MEN), .a_ren (A_REN), .a_bist_en (A_BIST_EN), .a_bist_men (A_BIST_MEN),
+  .b_clk (1'b0), .b_men (1'b0), .b_ren (1'b0), .b_bist_en (1'b0), .b_bist_men (1'b0)
 );
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist hte_tb_sram_watch #(.TWO_PORTS (1'b1)) u_tb_watch (
-  .a_clk (A_CLK), .a_men (A_MEN), .a_bist_en (A_BIST_EN), .a_bist_men (A_BIST_MEN),
-  .b_clk (B_CLK), .b_men (B_MEN), .b_bist_en (B_BIST_EN), .b_bist_men (B_BIST_MEN)
+  .a_clk (A_CLK), .a_men (A_MEN), .a_ren (A_REN), .a_bist_en (A_BIST_EN), .a_bist_men (A_BIST_MEN),
+  .b_clk (B_CLK), .b_men (B_MEN), .b_ren (B_REN), .b_bist_en (B_BIST_EN), .b_bist_men (B_BIST_MEN)
 );
