@@ -103,6 +103,7 @@ module hte_tb;
 
   // run state
   string test;
+  bit sram_watch;
   string case_dir;
   int seed;
   int errors;
@@ -126,7 +127,7 @@ module hte_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + u_sink.errors + u_spi.errors + u_tap.errors;
+    return errors + u_sink.errors + u_spi.errors + u_tap.errors + hte_tb_sram_pkg::errors;
   endfunction
 
   task automatic finish();
@@ -195,8 +196,12 @@ module hte_tb;
     end
   end
 
+  // in SCAN_MODE out_data[7:0] show the chains' last flip-flops, which are
+  // undefined until shifted
   function automatic bit outputs_cleared();
-    return smp_ready === 1'b0 && out_valid === 1'b0 && out_data === 16'h0000 && spi_miso === 1'b0;
+    logic [15:0] judged;
+    judged = u_tap.scan_mode ? 16'hFF00 : 16'hFFFF;
+    return smp_ready === 1'b0 && out_valid === 1'b0 && (out_data & judged) === 16'h0000 && spi_miso === 1'b0;
   endfunction
 
   // from a random start the first fall of rst_n may meet reset nets that are
@@ -208,6 +213,7 @@ module hte_tb;
     reset_released = 1'b1;
 
   always @(negedge rst_n) begin
+    hte_tb_sram_pkg::resets++;
     reset_fell = $realtime;
     #0.5;
     if (reset_released && !outputs_cleared())
@@ -234,6 +240,20 @@ module hte_tb;
       error($sformatf("out_valid is high %0d cycles into a soft reset", ready_low_cycles));
   end
 
+  // the SRAM pin watch judges only a chip out of reset and out of test mode, since
+  // registers hold scan data from SCAN_MODE until the next rst_n outside it
+  bit scan_data;
+
+  always @(posedge u_tap.scan_mode)
+    scan_data = 1'b1;
+
+  always @(posedge rst_n)
+    if (!u_tap.scan_mode)
+      scan_data = 1'b0;
+
+  always @(rst_n or scan_data or reset_released)
+    hte_tb_sram_pkg::armed = reset_released && rst_n === 1'b1 && !scan_data;
+
   int ready_falls;
   int ready_rises;
 
@@ -246,19 +266,17 @@ module hte_tb;
   always @(negedge smp_ready)
     ready_falls++;
 
-  // smp_ready is clocked by the smp_clk pad in every mode, so apart from a reset
-  // it may change only at a rising smp_clk edge, whatever core_clk does
+  // smp_ready changes only at a clock edge of its register: smp_clk in functional
+  // mode, group 2's clock in SCAN_MODE (checked with the shift phases further down)
   bit watch_ready;
   realtime smp_rise;
+  realtime core_rise;
 
   always @(posedge smp_clk)
     smp_rise = $realtime;
 
-  always @(smp_ready) begin
-    if (watch_ready && rst_n === 1'b1 && $realtime - smp_rise > 0.5)
-      error($sformatf("smp_ready changed to %b %0.1f ns after the last rising edge of smp_clk",
-                      smp_ready, $realtime - smp_rise));
-  end
+  always @(posedge core_clk)
+    core_rise = $realtime;
 
   initial begin
     forever begin
@@ -660,7 +678,7 @@ module hte_tb;
     check_counters(0, blocks, 1'b0);
 
     section("rst_n in mid-traffic at random points");
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
       u_source.start(block_first[0], block_first[blocks]);
       u_sink.expect_frames(0, 0);
       u_sink.drop_beats();
@@ -791,7 +809,7 @@ module hte_tb;
     u_tap.load(IR_BYPASS);
     u_spi.write(REG_SCRATCH, 16'hC3A5);
     watch_soft_reset = 1'b1;
-    for (int trial = 0; trial < 2; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       // the port stops before the write, so that no old beat follows the soft reset
       u_source.start(block_first[0], block_first[blocks]);
       u_sink.drop_beats();
@@ -799,14 +817,14 @@ module hte_tb;
       u_source.halt();
       spi_value(REG_BLOCKS_IN, blocks_before);
       falls = ready_falls;
-      u_spi.write(REG_CTRL, trial == 0 ? 16'h0003 : 16'h0002);
+      u_spi.write(REG_CTRL, trial % 2 == 0 ? 16'h0003 : 16'h0002);
       if (ready_falls == falls)
         error("smp_ready did not fall after CTRL.soft_reset");
       send_blocks(0, blocks);
       wait_ready(64, "soft reset");
       wait_frames(100.0);
       spi_expect(REG_BLOCKS_IN, 16'hFFFF, 16'(blocks_before + blocks), "BLOCKS_IN across a soft reset");
-      spi_expect(REG_CTRL, 16'h0003, trial == 0 ? 16'h0001 : 16'h0000, "CTRL after soft reset");
+      spi_expect(REG_CTRL, 16'h0003, trial % 2 == 0 ? 16'h0001 : 16'h0000, "CTRL after soft reset");
       spi_expect(REG_SCRATCH, 16'hFFFF, 16'hC3A5, "SCRATCH after soft reset");
     end
     watch_soft_reset = 1'b0;
@@ -814,6 +832,21 @@ module hte_tb;
     u_tap.shift_dr(8, 128'h3C, captured);
     if (captured[7:0] !== 8'h78)
       error($sformatf("BYPASS after soft reset shifted 0x%02h, expected 0x78", captured[7:0]));
+
+    // the SPI write takes 2.5 us, so the soft reset comes in the middle of the long
+    // first block's second sweep
+    section("soft reset while a 64x64 block is swept");
+    load_case("short_after_long");
+    power_on();
+    u_source.start(block_first[0], block_first[blocks]);
+    u_sink.drop_beats();
+    wait (u_source.next >= block_first[1]);
+    #(3200.0 + real'($urandom_range(2000)));
+    u_source.halt();
+    u_spi.write(REG_CTRL, 16'h0003);
+    send_blocks(0, blocks);
+    wait_ready(64, "a soft reset in a sweep");
+    wait_frames(100.0);
   endtask
 
   // TAP
@@ -1022,9 +1055,9 @@ module hte_tb;
       error($sformatf("output pads after EXTEST read 0x%05h", output_pins()));
     u_sink.expect_frames(0, 0);
 
-    // the clear handshake completes on core_clk edges alone, so the first smp_clk
-    // edge already finds the port logic ready
-    section("SCAN_MODE clocks the port logic from the core clock and smp_ready from smp_clk");
+    // in SCAN_MODE rst_n reaches the port logic directly and group 2 clocks it, so
+    // the clear handshake completes and smp_ready rises with smp_clk stopped
+    section("SCAN_MODE clocks the port logic and smp_ready from the core clock");
     stop_smp_clock();
     pulse_reset(40.0);
     #1000.0;
@@ -1034,16 +1067,12 @@ module hte_tb;
     u_tap.park();
     watch_ready = 1'b1;
     wait_core(64);
-    if (smp_ready !== 1'b0)
-      error("smp_ready rose in SCAN_MODE with core_clk running and smp_clk stopped");
+    if (smp_ready !== 1'b1)
+      error("smp_ready did not rise in SCAN_MODE with scan_en low, core_clk running and smp_clk stopped");
     pulse_smp_clock();
-    if (smp_ready !== 1'b1) begin
-      error("smp_ready did not rise on the first smp_clk edge in SCAN_MODE with scan_en low and core_clk running");
-    end else begin
-      wait_core(64);
-      if (smp_ready !== 1'b1)
-        error("smp_ready fell in SCAN_MODE with scan_en low and smp_clk stopped");
-    end
+    wait_core(64);
+    if (smp_ready !== 1'b1)
+      error("smp_ready fell in SCAN_MODE with scan_en low");
     check_bypass("under SCAN_MODE");
 
     // registers are undefined after test mode until rst_n is pulsed
@@ -1126,47 +1155,117 @@ module hte_tb;
     u_tap.shift_dr(mbist_bits, 128'd1, captured);
   endtask
 
-  task automatic run_mbist();
+  // BIST_EN changes seen on every SRAM port since the mark
+  int rises_at_mark [hte_tb_sram_pkg::MAX_PORTS];
+  int falls_at_mark [hte_tb_sram_pkg::MAX_PORTS];
+
+  task automatic mark_enable_changes();
+    rises_at_mark = hte_tb_sram_pkg::enable_rises;
+    falls_at_mark = hte_tb_sram_pkg::enable_falls;
+  endtask
+
+  task automatic check_enable_changes(input int rises, input int falls, input string when);
+    int port_rises;
+    int port_falls;
+    if (!sram_watch)
+      return;
+    for (int p = 0; p < hte_tb_sram_pkg::ports; p++) begin
+      port_rises = hte_tb_sram_pkg::enable_rises[p] - rises_at_mark[p];
+      port_falls = hte_tb_sram_pkg::enable_falls[p] - falls_at_mark[p];
+      if (port_rises != rises || port_falls != falls)
+        error($sformatf("BIST_EN rose %0d and fell %0d times %s at %s, expected %0d and %0d",
+                        port_rises, port_falls, when, hte_tb_sram_pkg::port_name[p], rises, falls));
+    end
+  endtask
+
+  function automatic int sram_accesses();
+    int count = 0;
+    for (int p = 0; p < hte_tb_sram_pkg::ports; p++)
+      count += hte_tb_sram_pkg::accesses[p];
+    return count;
+  endfunction
+
+  // one March C- run over every SRAM, with the TAP's poll and its synchronizers
+  function automatic real mbist_run_limit();
+    return 38400.0 * core_period + 22000.0;
+  endfunction
+
+  task automatic run_mbist_enable();
     logic running;
     logic done;
     logic [15:0] fail;
     realtime started;
     realtime first_run;
     int rises;
+    int falls_at_ready [hte_tb_sram_pkg::MAX_PORTS];
+    bit ready_seen;
+    realtime ready_at;
+    int accesses_at_start;
 
-    load_case("small");
+    load_case("short_after_long");
     power_on();
-
-    section("a run that starts in mid-traffic holds the datapath");
-    u_source.start(block_first[0], block_first[blocks]);
-    u_sink.drop_beats();
     u_tap.load(IR_MBIST);
     measure_mbist();
-    #(600.0 + real'($urandom_range(800)));
+
+    // the long first block's three sweeps of 512 cycles follow its last beat, and the
+    // start is aimed at the middle of the second, 6.5 us after that beat
+    section("a memory test started while a block is swept");
+    mark_enable_changes();
+    u_source.start(block_first[0], block_first[blocks]);
+    u_sink.drop_beats();
+    wait (u_source.next >= block_first[1]);
+    #(4600.0 + real'($urandom_range(2000)));
+    accesses_at_start = -sram_accesses();
     mbist_start();
     started = $realtime;
+    accesses_at_start += sram_accesses();
     u_source.halt();
     u_tap.idle(4);
     if (smp_ready !== 1'b0)
       error("smp_ready is high after MBIST started");
     rises = ready_rises;
 
+    if (sram_watch && accesses_at_start == 0)
+      error("no SRAM port was accessed in the TAP shift that started the memory test, so the start met no traffic");
+
     spi_expect(REG_STATUS, 16'h0008, 16'h0008, "STATUS while MBIST runs");
     u_spi.write(REG_SCRATCH, 16'h6B2D);
     spi_expect(REG_SCRATCH, 16'hFFFF, 16'h6B2D, "SCRATCH while MBIST runs");
 
+    // traffic waits at the port for the end of the test
+    send_blocks(0, blocks);
+    ready_seen = 1'b0;
+    fork
+      begin
+        wait (smp_ready === 1'b1);
+        falls_at_ready = hte_tb_sram_pkg::enable_falls;
+        ready_at = $realtime;
+        ready_seen = 1'b1;
+      end
+    join_none
     mbist_wait(started, running, fail);
     first_run = $realtime - started;
-    #1000.0;
-    if (ready_rises - rises > 1 || smp_ready !== 1'b1)
-      error($sformatf("smp_ready rose %0d times while MBIST ran and is %b after it", ready_rises - rises, smp_ready));
-
     if (running !== 1'b0 || fail !== 16'h0000)
       error($sformatf("MBIST finished with running %b and fail bits 0x%04h", running, fail));
-    $display("mbist: March C- over all SRAMs finished within %0.1f us", first_run / 1000.0);
+    $display("mbist_enable: March C- over all SRAMs finished within %0.1f us", first_run / 1000.0);
+    check_enable_changes(1, 1, "over a memory test");
+    if (!ready_seen)
+      error("smp_ready stayed low after the memory test");
+    else if (ready_at - started < 38400.0 * core_period)
+      error($sformatf("smp_ready rose %0.1f us after the start, before the memory test could have ended",
+                      (ready_at - started) / 1000.0));
+    else if (sram_watch)
+      for (int p = 0; p < hte_tb_sram_pkg::ports; p++)
+        if (falls_at_ready[p] == falls_at_mark[p])
+          error($sformatf("smp_ready rose before BIST_EN fell at %s", hte_tb_sram_pkg::port_name[p]));
+
+    section("the blocks waiting at the port are coded after the test");
+    wait_frames(100.0);
+    wait_quiet(1000.0);
     spi_expect(REG_STATUS, 16'h000F, 16'h0000, "STATUS after MBIST");
 
     section("a second run clears done and ignores a start while it runs");
+    mark_enable_changes();
     mbist_start();
     started = $realtime;
     u_tap.idle(4);
@@ -1181,10 +1280,80 @@ module hte_tb;
                       ($realtime - started) / 1000.0, first_run / 1000.0));
     if (running !== 1'b0 || fail !== 16'h0000)
       error($sformatf("the second MBIST run finished with running %b and fail bits 0x%04h", running, fail));
+    check_enable_changes(1, 1, "over a memory test with a second start");
 
     section("the datapath works after MBIST");
     u_sink.expect_frames(0, 0);
     wait_ready(64, "MBIST done");
+    send_blocks(0, blocks);
+    wait_frames(100.0);
+  endtask
+
+  task automatic run_mbist_reset();
+    logic running;
+    logic done;
+    logic [15:0] fail;
+    realtime started;
+    realtime elapsed;
+    int falls;
+
+    load_case("small");
+    power_on();
+    u_tap.load(IR_MBIST);
+    measure_mbist();
+
+    // rst_n rises four TCK cycles after the Update-DR that loads the request, then
+    // within the TCK cycle of it
+    for (int trial = 0; trial < 2; trial++) begin
+      section(trial == 0 ? "a start request loaded while rst_n is low, which stays low for four TCK cycles"
+                         : "a start request loaded while rst_n is low, which rises right after Update-DR");
+      mark_enable_changes();
+      rst_n = 1'b0;
+      #100.0;
+      mbist_start();
+      if (trial == 0)
+        u_tap.idle(4);
+      rst_n = 1'b1;
+      wait_ready(16, "rst_n rose over a memory test start loaded in reset");
+      falls = ready_falls;
+      #20000.0;
+      if (ready_falls != falls)
+        error("smp_ready fell after a reset that held a memory test start");
+      check_enable_changes(0, 0, "after a start loaded in reset");
+      mbist_status(running, done, fail);
+      if ({running, done} !== 2'b00)
+        error($sformatf("the MBIST register reads running %b, done %b after a start loaded in reset", running, done));
+      spi_expect(REG_STATUS, 16'h0008, 16'h0000, "STATUS after a start loaded in reset");
+      send_blocks(0, blocks);
+      wait_frames(100.0);
+    end
+
+    section("a soft reset written during a memory test leaves the test running");
+    u_spi.write(REG_SCRATCH, 16'h96C3);
+    mark_enable_changes();
+    mbist_start();
+    started = $realtime;
+    #(40000.0 + real'($urandom_range(160000)));
+    u_spi.write(REG_CTRL, 16'h0003);
+    mbist_status(running, done, fail);
+    if ({running, done} !== 2'b10)
+      error($sformatf("the memory test reads running %b, done %b right after a soft reset", running, done));
+    spi_expect(REG_STATUS, 16'h0008, 16'h0008, "STATUS right after a soft reset during a memory test");
+    mbist_wait(started, running, fail);
+    elapsed = $realtime - started;
+    $display("mbist_reset: the memory test with a soft reset finished within %0.1f us", elapsed / 1000.0);
+    if (elapsed > mbist_run_limit())
+      error($sformatf("the memory test with a soft reset took %0.1f us, one run takes at most %0.1f us",
+                      elapsed / 1000.0, mbist_run_limit() / 1000.0));
+    if (running !== 1'b0 || fail !== 16'h0000)
+      error($sformatf("the memory test with a soft reset finished with running %b and fail bits 0x%04h", running, fail));
+    check_enable_changes(1, 1, "over a memory test with a soft reset");
+    spi_expect(REG_CTRL, 16'h0003, 16'h0001, "CTRL after a soft reset during a memory test");
+    spi_expect(REG_SCRATCH, 16'hFFFF, 16'h96C3, "SCRATCH after a soft reset during a memory test");
+
+    section("the datapath works after it");
+    u_sink.expect_frames(0, 0);
+    wait_ready(64, "the memory test with a soft reset");
     send_blocks(0, blocks);
     wait_frames(100.0);
   endtask
@@ -1195,6 +1364,21 @@ module hte_tb;
   realtime shift_origin;
   bit watch_phase;
   logic [7:0] previous_scan_out;
+
+  always @(smp_ready) begin
+    int edge_index;
+    if (watch_ready && rst_n === 1'b1) begin
+      edge_index = int'(($realtime - shift_origin) / core_period);
+      if (!u_tap.scan_mode && $realtime - smp_rise > 0.5)
+        error($sformatf("smp_ready changed to %b %0.1f ns after the last rising edge of smp_clk",
+                        smp_ready, $realtime - smp_rise));
+      else if (u_tap.scan_mode && $realtime - core_rise > 0.5)
+        error($sformatf("smp_ready changed to %b in SCAN_MODE %0.1f ns after the last rising edge of core_clk",
+                        smp_ready, $realtime - core_rise));
+      else if (u_tap.scan_mode && watch_phase && edge_index % 4 != 2)
+        error($sformatf("smp_ready changed on shift edge %0d, which is not a group 2 edge", edge_index));
+    end
+  end
 
   // scan output c belongs to group c / 2
   always @(out_data[7:0]) begin
@@ -1207,6 +1391,25 @@ module hte_tb;
     end
     previous_scan_out = out_data[7:0];
   end
+
+  // SRAM clock pins follow their group's gate
+  int clocks_at_mark [hte_tb_sram_pkg::MAX_PORTS];
+
+  task automatic mark_sram_clocks();
+    clocks_at_mark = hte_tb_sram_pkg::clock_edges;
+  endtask
+
+  task automatic check_sram_clocks(input int expected, input int core_edges, input string when);
+    int count;
+    if (!sram_watch)
+      return;
+    for (int p = 0; p < hte_tb_sram_pkg::ports; p++) begin
+      count = hte_tb_sram_pkg::clock_edges[p] - clocks_at_mark[p];
+      if (count != expected)
+        error($sformatf("%s clocked %0d times in %0d core_clk edges %s, expected %0d",
+                        hte_tb_sram_pkg::port_name[p], count, core_edges, when, expected));
+    end
+  endtask
 
   task automatic release_in_shift(input int shift_edges, input int capture_edges);
     rst_n = 1'b0;
@@ -1225,18 +1428,13 @@ module hte_tb;
     watch_phase = 1'b1;
     rst_n = 1'b1;
     u_source.pin(1'b1, 32'h0000_00FF);
+    mark_sram_clocks();
     wait_core(64);
     #1.0;
-    if (smp_ready !== 1'b0)
-      error("smp_ready rose in shift with smp_clk stopped");
+    check_sram_clocks(16, 64, "of shift");
 
-    // the port logic has finished its clear handshake on group 2 shift edges
+    // smp_ready holds scan data now, and an smp_clk edge must not move it
     pulse_smp_clock();
-    if (smp_ready !== 1'b1)
-      error("smp_ready did not rise on the first smp_clk edge after 64 shift edges");
-    else
-      $display("smp_ready rose on the first smp_clk edge after %0d shift and %0d capture edges in reset and 64 shift edges out of it",
-               shift_edges, capture_edges);
     wait_core(8);
     watch_phase = 1'b0;
     u_source.pin(1'b0, 32'h0000_00FF);
@@ -1246,35 +1444,33 @@ module hte_tb;
     load_case("small");
     power_on();
 
+    // the output port carries no frame in test mode
     section("test mode with the port clock stopped");
     stop_smp_clock();
     check_echo = 1'b0;
-    watch_ready = 1'b1;
     u_source.pin(1'b0, 32'h0000_00FF);
     u_tap.load(IR_SCAN_MODE);
     u_tap.park();
+    u_sink.drop_beats();
+    watch_ready = 1'b1;
     core_period = 10.0;
     wait_core(4);
-    if (smp_ready !== 1'b1)
-      error("smp_ready fell when SCAN_MODE was loaded with smp_clk stopped");
 
-    // rst_n reaches smp_ready directly in test mode, and the clear handshake
-    // then runs on the group clocks while smp_ready waits for smp_clk
-    section("capture: all groups clock together, smp_ready waits for smp_clk");
+    // rst_n reaches the port logic directly in test mode, and the clear handshake
+    // runs on the group clocks, so smp_ready rises on a group 2 edge without smp_clk
+    section("capture: all groups clock together, smp_ready follows group 2");
     pulse_reset(40.0);
+    @(negedge core_clk);
+    mark_sram_clocks();
     wait_core(64);
-    if (smp_ready !== 1'b0)
-      error("smp_ready rose in capture with smp_clk stopped");
+    #1.0;
+    check_sram_clocks(64, 64, "of capture");
+    if (smp_ready !== 1'b1)
+      error("smp_ready did not rise in 64 capture edges after rst_n with smp_clk stopped");
     pulse_smp_clock();
-    if (smp_ready !== 1'b1) begin
-      error("smp_ready did not rise on the first smp_clk edge in capture with scan_en low");
-    end else begin
-      wait_core(64);
-      if (smp_ready !== 1'b1)
-        error("smp_ready fell in capture with smp_clk stopped");
-    end
+    wait_core(8);
 
-    section("shift: no core_clk edge moves smp_ready");
+    section("shift: smp_ready and the scan outputs move only on their own group's edges");
     release_in_shift(5, 3);
     release_in_shift(6, 1);
     release_in_shift(0, 2);
@@ -1418,12 +1614,20 @@ module hte_tb;
     #1.0;
     run_start = $realtime;
 
+    // the SRAM pin watch, where it is bound, sits on every port of 8 + LANES macros
+    sram_watch = $test$plusargs("sram_watch");
+    if (sram_watch && (hte_tb_sram_pkg::ports < 10 || hte_tb_sram_pkg::ports > 14)) begin
+      $display("BENCH FAIL the SRAM pin watch is bound to %0d macro ports, expected 10 to 14", hte_tb_sram_pkg::ports);
+      $finish;
+    end
+
     case (test)
       "workload", "shapes", "budgets", "short_after_long", "stalls": run_case(test);
       "resets": run_resets();
       "idle_spi": run_idle_spi();
       "tap": run_tap();
-      "mbist": run_mbist();
+      "mbist_enable": run_mbist_enable();
+      "mbist_reset": run_mbist_reset();
       "scan_phase": run_scan_phase();
       "scan_shift": run_scan_shift();
       default: error($sformatf("unknown test %s", test));
