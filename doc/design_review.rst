@@ -1,7 +1,7 @@
 hte_chip design review
 ======================
 
-The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way. They gave findings D10 and D11, the changes after the first synthesis and placement gave D12 to D17, and the first sign-off gave D18. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
+The architecture was reviewed before design work began, by readers who had only the requirements and the architecture. Each finding was shown with a concrete failing case and led to a change of the architecture. The architecture changes made afterwards were reviewed the same way. They gave findings D10 and D11, the changes after the first synthesis and placement gave D12 to D17, the first sign-off gave D18, and the top-level bench gave D19. The last column names the testbench run (``+test=NAME``), test or check that shows each fix.
 
 Findings
 --------
@@ -106,6 +106,11 @@ Findings
      - serious
      - Each wrapper registers the bus (``bist_en_q``, ``bist_men_q`` or ``bist_men_a_q`` and ``bist_men_b_q``, ``bist_wen_q``, ``bist_ren_q``, ``bist_addr_q``, ``bist_wdata_q``) and drives the macro's BIST pins from those flops alone, which are placed beside the macro. The engine delays the expected value by the same cycle.
      - run ``mbist_enable``, unit test ``tests/unit/mbist_tb.sv``, sign-off setup in func and mbist mode
+   * - D19
+     - A word packer cleared its pending bytes and its running length only at the end of a sweep or on ``rst_n``. A soft reset or a memory test that cuts a sweep short leaves both behind, so the next block's first sweep is appended to them. In the top-level bench sweep 1 measured 4,788 bytes instead of 2,590 and the block was coded at base + 1.
+     - serious
+     - Each word packer takes the first flag of its stream (``in_first``), delayed through the MagSgn, MEL and VLC units with their valid and last flags. The first beat of a sweep drops the pending bytes and restarts from the preloaded state that a completed sweep leaves. The units ahead of the word packers already restart their loops on the first pair.
+     - runs ``resets`` and ``mbist_enable``, unit test ``tests/test_lane_streams.py`` (``test_interrupted_sweeps``)
 
 Checked and found sound
 -----------------------

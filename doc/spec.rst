@@ -270,7 +270,7 @@ The part has two reset pins (``rst_n`` and ``trst_n``) and two internal clears (
 
 ``trst_n`` resets the TAP alone and asynchronously. Leaving SCAN_MODE or EXTEST this way returns the pins to their functional use. Its minimum low time is one TCK period. The TAP can also be reset by five rising TCK edges with ``tms`` high, as IEEE 1149.1 clause 6 provides.
 
-``CTRL.soft_reset`` is a self-clearing register bit. The ingest and the egress carry it into their smp_clk sides by a request and acknowledge handshake through two-stage synchronizers, and ``smp_ready`` and ``out_valid`` stay low until the handshake has completed. The same handshake runs once after each ``rst_n``, and with both clocks at their nominal frequencies ``smp_ready`` rises within 16 smp_clk cycles after ``rst_n`` rises. After a soft reset or an MBIST run the lanes are clocked for 32 cycles with no pair presented, so that an interrupted sweep drains, because the lanes have no clear input of their own. A frame on the output port is cut short by a soft reset, and a block in the ingest is discarded. The next beat that the part accepts is taken as a header.
+``CTRL.soft_reset`` is a self-clearing register bit. The ingest and the egress carry it into their smp_clk sides by a request and acknowledge handshake through two-stage synchronizers, and ``smp_ready`` and ``out_valid`` stay low until the handshake has completed. The same handshake runs once after each ``rst_n``, and with both clocks at their nominal frequencies ``smp_ready`` rises within 16 smp_clk cycles after ``rst_n`` rises. After a soft reset or an MBIST run the lanes are clocked for 32 cycles with no pair presented, so that an interrupted sweep drains, because the lanes have no clear input of their own. The stream state that such a sweep leaves in the lane (pending bytes, loop states and running lengths) is dropped by the first pair of the next sweep, which restarts every stream unit from the state that a completed sweep leaves. A frame on the output port is cut short by a soft reset, and a block in the ingest is discarded. The next beat that the part accepts is taken as a header.
 
 SPI register map
 ----------------

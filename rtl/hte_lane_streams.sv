@@ -47,6 +47,7 @@ module hte_lane_streams (
   );
 
   logic         ms_valid;
+  logic         ms_first;
   logic         ms_last;
   logic [4:0]   ms_count;
   logic [151:0] ms_bytes;
@@ -62,6 +63,7 @@ module hte_lane_streams (
     .in_bits   (chunk_bits),
     .in_count  (chunk_count),
     .out_valid (ms_valid),
+    .out_first (ms_first),
     .out_last  (ms_last),
     .out_count (ms_count),
     .out_bytes (ms_bytes),
@@ -79,6 +81,7 @@ module hte_lane_streams (
     .rst_n     (rst_n),
     .hold      (p_hold),
     .in_valid  (ms_valid),
+    .in_first  (ms_first),
     .in_last   (ms_last),
     .in_count  (ms_count),
     .in_bytes  (ms_bytes),
@@ -91,6 +94,7 @@ module hte_lane_streams (
 
   // mel
   logic        mel_valid;
+  logic        mel_first;
   logic        mel_last;
   logic [1:0]  mel_bytes_count;
   logic [23:0] mel_bytes;
@@ -107,6 +111,7 @@ module hte_lane_streams (
     .in_syms       (mel_syms),
     .in_count      (mel_count),
     .out_valid     (mel_valid),
+    .out_first     (mel_first),
     .out_last      (mel_last),
     .out_count     (mel_bytes_count),
     .out_bytes     (mel_bytes),
@@ -116,6 +121,7 @@ module hte_lane_streams (
 
   // vlc
   logic        vlc_valid;
+  logic        vlc_first;
   logic        vlc_last;
   logic [2:0]  vlc_bytes_count;
   logic [47:0] vlc_bytes;
@@ -133,6 +139,7 @@ module hte_lane_streams (
     .in_bits        (vlc_bits),
     .in_count       (vlc_count),
     .out_valid      (vlc_valid),
+    .out_first      (vlc_first),
     .out_last       (vlc_last),
     .out_count      (vlc_bytes_count),
     .out_bytes      (vlc_bytes),
@@ -192,6 +199,7 @@ module hte_lane_streams (
     .rst_n     (rst_n),
     .hold      (p_hold),
     .in_valid  (mel_valid),
+    .in_first  (mel_first),
     .in_last   (mel_last),
     .in_count  (mel_total),
     .in_bytes  (mel_all),
@@ -213,6 +221,7 @@ module hte_lane_streams (
     .rst_n     (rst_n),
     .hold      (p_hold),
     .in_valid  (vlc_valid),
+    .in_first  (vlc_first),
     .in_last   (vlc_last),
     .in_count  (vlc_total),
     .in_bytes  (vlc_all),

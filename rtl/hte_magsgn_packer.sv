@@ -8,6 +8,7 @@ module hte_magsgn_packer (
   input  logic [127:0] in_bits,
   input  logic [7:0]   in_count,
   output logic         out_valid,
+  output logic         out_first,
   output logic         out_last,
   output logic [4:0]   out_count,
   output logic [151:0] out_bytes,
@@ -238,6 +239,7 @@ module hte_magsgn_packer (
   end
 
   logic         d_valid;
+  logic         d_first;
   logic         d_last;
   logic [134:0] d_window;
   logic         d_seven;
@@ -249,9 +251,11 @@ module hte_magsgn_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
+      d_first <= 1'b0;
       d_last <= 1'b0;
     end else if (!hold) begin
       d_valid <= c_valid;
+      d_first <= c_first;
       d_last <= c_last;
     end
   end
@@ -361,10 +365,12 @@ module hte_magsgn_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_first <= 1'b0;
       out_last <= 1'b0;
       out_drop <= 1'b0;
     end else if (!hold) begin
       out_valid <= d_valid;
+      out_first <= d_first;
       out_last <= d_last;
       out_drop <= d_drop;
     end

@@ -8,6 +8,7 @@ module hte_mel_coder (
   input  logic [2:0]  in_syms,
   input  logic [1:0]  in_count,
   output logic        out_valid,
+  output logic        out_first,
   output logic        out_last,
   output logic [1:0]  out_count,
   output logic [23:0] out_bytes,
@@ -312,6 +313,7 @@ module hte_mel_coder (
       open_full <= 1'b1;
       open_ones <= 1'b1;
       out_valid <= 1'b0;
+      out_first <= 1'b0;
       out_last <= 1'b0;
     end else if (!hold) begin
       if (m_valid) begin
@@ -321,6 +323,7 @@ module hte_mel_coder (
         open_ones <= open_ones_next;
       end
       out_valid <= m_valid;
+      out_first <= m_first;
       out_last <= m_last;
     end
   end

@@ -8,6 +8,7 @@ module hte_vlc_packer (
   input  logic [39:0] in_bits,
   input  logic [5:0]  in_count,
   output logic        out_valid,
+  output logic        out_first,
   output logic        out_last,
   output logic [2:0]  out_count,
   output logic [47:0] out_bytes,
@@ -263,12 +264,14 @@ module hte_vlc_packer (
     if (!rst_n) begin
       any <= 1'b0;
       out_valid <= 1'b0;
+      out_first <= 1'b0;
       out_last <= 1'b0;
     end else if (!hold) begin
       if (c_valid) begin
         any <= (any && !c_first) || complete[0];
       end
       out_valid <= c_valid;
+      out_first <= c_first;
       out_last <= c_last;
     end
   end

@@ -9,6 +9,7 @@ module hte_word_packer #(
   input  logic                             rst_n,
   input  logic                             hold,
   input  logic                             in_valid,
+  input  logic                             in_first,
   input  logic                             in_last,
   input  logic [$clog2(IN_BYTES+1)-1:0]    in_count,
   input  logic [8*IN_BYTES-1:0]            in_bytes,
@@ -35,6 +36,7 @@ module hte_word_packer #(
   logic [14:0]                 length_reg;
 
   // carried bytes
+  logic                        restart;
   logic [PEND_BITS-1:0]        carry_count;
   logic [8*WORD_BYTES-9:0]     carry_bytes;
   logic                        flush_word;
@@ -42,14 +44,17 @@ module hte_word_packer #(
 
   // A sweep starts from the preloaded state that the end of the previous
   // sweep or the reset leaves behind, which keeps the first pair off the
-  // wide selects.
+  // wide selects. The first beat restarts from that state too and drops any
+  // pending bytes, because a soft reset or a memory test can cut a sweep
+  // short with no in_last to flush it.
   always_comb begin
-    carry_count = flush ? PEND_BITS'(PRELOAD) : pend_count;
+    restart = flush || (in_valid && in_first);
+    carry_count = restart ? PEND_BITS'(PRELOAD) : pend_count;
     carry_bytes = '0;
     for (int i = 0; i < WORD_BYTES - 1; i++) begin
-      if (!flush && i < int'(pend_count)) carry_bytes[8*i +: 8] = pend_bytes[8*i +: 8];
+      if (!restart && i < int'(pend_count)) carry_bytes[8*i +: 8] = pend_bytes[8*i +: 8];
     end
-    if (flush && PRELOAD) begin
+    if (restart && PRELOAD) begin
       carry_bytes[7:0] = PRELOAD_BYTE;
     end
     flush_word = flush && (pend_count != '0);
@@ -88,7 +93,7 @@ module hte_word_packer #(
   logic [15:0] final_length;
 
   always_comb begin
-    running_next = running + 16'(in_count);
+    running_next = (in_first ? 16'(PRELOAD) : running) + 16'(in_count);
     final_length = running_next - 16'(in_drop);
   end
 

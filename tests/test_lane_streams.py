@@ -125,17 +125,31 @@ def stimulus_line(hold: int, valid: int, first: int, last: int, pair: Pair) -> s
     return f"{word:056x}"
 
 
+FLUSH_CYCLES = 32
+
+
 def run_case(simulator: Path, tmp_path: Path, sweeps: list[list[Pair]],
-             rng: random.Random, hold_rate: float, bubble_rate: float) -> None:
+             rng: random.Random, hold_rate: float, bubble_rate: float,
+             interrupted: frozenset[int] = frozenset()) -> None:
+    """Sweeps listed in interrupted end without their last pair, as a soft
+    reset or a memory test leaves them, and the lane then idles for the
+    sequencer's flush cycles. Their words are not checked."""
     lines = []
+    ignored: list[range] = []
     idle = Pair([0] * 8, [0] * 8, 0, 0, 0, 0)
-    for sweep in sweeps:
+    for number, sweep in enumerate(sweeps):
+        if number in interrupted:
+            lines += [stimulus_line(0, 0, 0, 0, idle)] * FLUSH_CYCLES
+            start = len(lines)
         for index, pair in enumerate(sweep):
             while rng.random() < bubble_rate or rng.random() < hold_rate:
                 held = 1 if rng.random() < 0.5 else 0
                 lines.append(stimulus_line(held, 0, 0, 0, pair))
-            lines.append(stimulus_line(0, 1, int(index == 0),
-                                       int(index == len(sweep) - 1), pair))
+            last = index == len(sweep) - 1 and number not in interrupted
+            lines.append(stimulus_line(0, 1, int(index == 0), int(last), pair))
+        if number in interrupted:
+            lines += [stimulus_line(0, 0, 0, 0, idle)] * FLUSH_CYCLES
+            ignored.append(range(start, len(lines)))
     for _ in range(40):
         lines.append(stimulus_line(int(rng.random() < hold_rate), 0, 0, 0, idle))
 
@@ -152,6 +166,8 @@ def run_case(simulator: Path, tmp_path: Path, sweeps: list[list[Pair]],
     reports = []
     for text in log.read_text().splitlines():
         field = text.split()
+        if any(int(field[0]) in window for window in ignored):
+            continue
         hold = int(field[1])
         ms_count, mel_valid, vlc_count, done = (int(field[2]), int(field[4]),
                                                 int(field[6]), int(field[8]))
@@ -171,7 +187,9 @@ def run_case(simulator: Path, tmp_path: Path, sweeps: list[list[Pair]],
     mel_expected: list[int] = []
     vlc_expected: list[int] = []
     reports_expected = []
-    for sweep in sweeps:
+    for number, sweep in enumerate(sweeps):
+        if number in interrupted:
+            continue
         streams = expected_streams(sweep)
         ms_expected += words(streams.ms_bytes, 8)
         mel_expected += words(streams.mel_bytes, 4)
@@ -253,3 +271,14 @@ def test_model_blocks(simulator, tmp_path):
         model_sweep(uniform_block(12, 2, 16), 14),
     ]
     run_case(simulator, tmp_path, sweeps, random.Random(5), hold_rate=0.1, bubble_rate=0.05)
+
+
+def test_interrupted_sweeps(simulator, tmp_path):
+    rng = random.Random(6)
+    sweeps = make_sweeps(rng, ["mix", "random", "ones", "dense", "mel"], 12, (4, 30))
+    for seed in range(6, 10):
+        rng = random.Random(seed)
+        case = tmp_path / f"seed{seed}"
+        case.mkdir()
+        run_case(simulator, case, sweeps, rng, hold_rate=0.1, bubble_rate=0.05,
+                 interrupted=frozenset({0, 3, 4, 7, 10}))
