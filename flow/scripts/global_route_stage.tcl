@@ -40,14 +40,6 @@ set ::env(SETUP_SLACK_MARGIN) 0.3
 set ::env(HOLD_SLACK_MARGIN) 0.15
 repair_timing_helper
 
-# The core clock's leaves balanced on global-route parasitics (clock_balance.tcl): run n1's
-# routed tree spread 0.76 ns against 0.6, after balancing on placement parasitics alone.
-source $::env(HTE_FLOW)/scripts/clock_balance.tcl
-set ::hte_balance_cells 2000
-hte_balance_leaves 0.45
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-
 source $::env(HTE_FLOW)/scripts/scan_hold.tcl
 hte_scan_hold_repair
 read_sdc $::env(HTE_SDC_FILE)
