@@ -588,6 +588,8 @@ IR drop
 
 The limit is 2% static drop per rail at 1.25 times each mode's workload power. Drop scales with current, so the limit at the workload power itself is ``2% / 1.25 = 1.6%``, which is 19.2 mV at the nominal 1.20 V. hte_chip is one flat level, so it takes the whole limit. The functional workload is the testbench's sustained run and the shift workload is its scan shift run on the final netlist, each with its own mode's constraints.
 
+The grid is sized from that limit and from the Metal5 tracks that it leaves to signals. Without Metal5 straps, run m3's grid (Metal1 rails joined straight to TopMetal1 straps 4 um wide every 75.6 um, TopMetal2 straps 6 um wide every 75.6 um) dropped 0.54% on VDD and 0.62% on VSS at the functional workload's 91.7 mW, a third of the limit. The drop is set by the Metal1 rails and their stacked vias between the TopMetal1 straps, which Metal5 straps cannot shorten, since Metal5 runs parallel to the rails. The core's Metal5 straps are therefore sized for the routing they leave: 2.0 um wide every 75.6 um, midway between the TopMetal2 straps, they take 2.0 + 2 x 0.21 um of every 75.6 um, or 3.2% of the core's Metal5 tracks, and tie the TopMetal1 straps together where those are cut by the turned macros. Over a turned SRAM, Metal5 straps lie on the macro's own Metal4 supply stripes, four pairs in each half of the macro, 44.96 um apart. At the macro's supply current (4.4 mW for all nine SRAMs in run n1) they are far from any limit, and they take about 14% of the Metal5 tracks over the macro, against all of them with the via stacks of run m3 (``runs/r10_routing_resource.rst``).
+
 Budgets and measured figures
 ----------------------------
 
