@@ -507,7 +507,7 @@ Macro halos are at least 20 um, and soft blockages keep the channels at the mout
 Power grid
 ~~~~~~~~~~
 
-The core grid uses Metal5, TopMetal1 and TopMetal2, with a core ring on TopMetal1 and TopMetal2 fed by the six core supply pairs. The supply pins of each SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 stripes across the macro. On the unrotated row store they run north-south and horizontal Metal5 straps cross them. On the rotated macros they run east-west, so their macro grid uses vertical TopMetal1 straps with stacked vias from Metal4. The power grid script chooses each macro's grid by its orientation. Supply enters mostly on the north, while the lane draws its current in the centre and south, so the TopMetal2 straps run east-west across the lane and the west, south and east supply pairs feed them as well.
+The core grid uses Metal5, TopMetal1 and TopMetal2, with a core ring on TopMetal1 and TopMetal2 fed by the six core supply pairs. The supply pins of each SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 stripes across the macro. On the unrotated row store they run north-south and horizontal Metal5 straps cross them. On the rotated macros they run east-west, parallel to Metal5, so Metal5 straps lie on top of them, joined by vias along their length, and the core's TopMetal1 straps pick those up where they cross. The power grid script chooses each macro's grid by its orientation. Supply enters mostly on the north, while the lane draws its current in the centre and south, so the TopMetal2 straps run east-west across the lane and the west, south and east supply pairs feed them as well.
 
 Sizes and margins
 -----------------
