@@ -154,5 +154,11 @@ own-checks:
 	python3 scripts/utilization.py $(RESULTS)/2_floorplan.odb
 	openroad -python -no_splash -exit scripts/top_layer_check.py $(RESULTS)/6_final.odb
 
+# drop maps of both rails from the last whole sign-off's IR analysis
+ir-maps:
+	mkdir -p build/pictures
+	python3 scripts/ir_map.py build/signoff/hte_chip/ir/VDD.voltage.csv build/pictures/ir_vdd.png
+	python3 scripts/ir_map.py build/signoff/hte_chip/ir/VSS.voltage.csv build/pictures/ir_vss.png --ground
+
 clean:
 	rm -rf build/orfs build/signoff build/views build/floorplan
