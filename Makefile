@@ -11,7 +11,7 @@ REPORTS = build/orfs/reports/ihp-sg13g2/hte_chip/base
 VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
-        synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases clean
+        synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases ir-maps clean
 
 # the test command: everything CI runs
 test ci:
