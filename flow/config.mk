@@ -120,3 +120,9 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # In run m, rounds of repair after a congested route took it from 4 markers to 151; run n1's
 # route was clean.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# final report
+# The flow's own drop analysis stops with a segmentation fault on run n3's database; the
+# sign-off's IR check is the judge, so the final report leaves it out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
