@@ -125,7 +125,7 @@ reason = "test_mode and extest follow the TAP instruction, which changes only wh
 
 # scan
 [[inserted]]
-hold = { "$scan_hold" = 0 }
+hold = { "u_core.u_test_mode.u_cell/A" = 0 }
 stage = "layout"
 reason = "Scan flops replace plain ones at the floorplan and chains are stitched after global placement; with test_mode low every scan enable is low, so the functional netlist is the synthesized one. The hold is on the input of test_mode's kept buffer, since the command holds input pins."
 
@@ -133,9 +133,6 @@ reason = "Scan flops replace plain ones at the floorplan and chains are stitched
 # -D power_mode=shift -D power_run=test=scan_shift
 [vars]
 power_mode = "func"
-# The shift workload (power_mode=shift) must run in SCAN_MODE, so there the hold moves to the
-# EXTEST buffer's input, which SCAN_MODE holds at 0 anyway: -D scan_hold=u_core.u_extest.u_cell/A
-scan_hold = "u_core.u_test_mode.u_cell/A"
 power_run = "test=workload"
 
 # both runs print the window as FIGURE power_start_ns and power_end_ns
