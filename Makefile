@@ -11,7 +11,7 @@ REPORTS = build/orfs/reports/ihp-sg13g2/hte_chip/base
 VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
-        synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases ir-maps clean
+        synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases ir-maps shift-power clean
 
 # the test command: everything CI runs
 test ci:
@@ -153,6 +153,15 @@ own-checks:
 	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --macros 9
 	python3 scripts/utilization.py $(RESULTS)/2_floorplan.odb
 	openroad -python -no_splash -exit scripts/top_layer_check.py $(RESULTS)/6_final.odb
+
+# power and IR drop of the scan shift workload; the [[inserted]] hold on test_mode would keep
+# the netlist simulation out of SCAN_MODE, so a copy of the configuration leaves it out
+shift-power:
+	mkdir -p build/signoff
+	python3 -c "import re,sys; t=open('signoff/hte_chip.toml').read(); print('name = \"hte_chip_shift\"\n' + re.sub(r'\[\[inserted\]\]\n(?:[^\n]+\n)+\n', '', t, count=1), end='')" > build/signoff/hte_chip_shift.toml
+	! grep -q '^\[\[inserted\]\]' build/signoff/hte_chip_shift.toml
+	signoff run build/signoff/hte_chip_shift.toml -j 4 -D power_mode=shift \
+	  -D "power_run=test=scan_shift +period_ns=10" --only power,ir --out build/signoff/shift
 
 # drop maps of both rails from the last whole sign-off's IR analysis
 ir-maps:

@@ -94,3 +94,41 @@ leaves balanced on global-route parasitics, antennas repaired with a 30% ratio m
 more after the detailed route, in the router's own session.
 
 Not run on n1: the bench, gatesim, coverage, mutants (the bench was changing), the DRC.
+
+Run n3
+------
+
+Run n3 took the word packers' fix (D19, commit df139df) from synthesis to the sealed GDS with the
+global route stage above (flow of commit 855ef4b; the final stage of 7ef31c4 leaves out the flow's
+own drop analysis, which stopped with a segmentation fault). Run n2, on n1's placement, had
+stopped in the global route stage: ``repair_clock_nets`` raised a floating-point signal, and the
+leaf balancing then delayed 976 leaves against an outlier and ended in a segmentation fault, so
+both left the stage. The whole sign-off of n3 ran with ``--record`` (configuration of c08154b).
+
+===================================  ======================  ======================
+item                                 run n1                  run n3
+===================================  ======================  ======================
+func setup, slow                     -0.431 ns, 17           -2.672 ns, 34
+func hold, fast                      -0.148 ns, 22           met
+out_valid/out_data hold, fast        -0.042 ns, 9 of 19      met
+shift hold, slow                     -1.20 ns, 70            -0.750 ns, 7
+capture hold, slow                   -0.96 ns, 8             -0.750 ns, 6
+slew / capacitance pins over, slow   122 / 14                117 / 28
+clock pin slew, typical              228 ps on 5 pins        587 ps on 29 pins
+antenna nets                         43                      8
+router markers                       0                       0
+clock insertion / skew, slow         3.201 / 0.764 ns        3.590 / 1.149 ns
+hold buffers                         1.29%                   3.58%
+bench runs                           not run                 12 of 12
+===================================  ======================  ======================
+
+The hold repair at the global route, with a margin of 0.15 ns in a session that holds the slow
+and fast corners together, cleared the func and output hold misses and most of the test-mode
+ones, and tripled the hold buffers. Setup got worse at SRAM 3's address pins (4.66 ns of slew on
+A_ADDR[3], from the sample buffer's address select), and group 2's clock spread grew to 0.87 ns
+with its SRAM clocks latest at 3.58 ns. Neither was examined further in this session. The
+antenna round after the detailed route inserted 65 diodes and left the route at no marker, with
+8 nets still over the ratio.
+
+The shift workload ran in SCAN_MODE on n3's final netlist (``make shift-power``): 51.12 mW, drop
+0.27% on VDD and 0.21% on VSS.

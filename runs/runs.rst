@@ -217,3 +217,23 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r11_closure_n1.rst
+   * - n2 (on n1's placement)
+     - 4dfaa6f, ad1de38
+     - tree; global route stage stopped (floating-point signal, then segmentation fault)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r11_closure_n1.rst
+   * - n3
+     - 855ef4b, 7ef31c4
+     - synthesis to sealed GDS, whole sign-off with --record (configuration of c08154b)
+     - -2.672 (SRAM 3's address, sign-off parasitics)
+     - -6.912
+     - shift and capture -0.750 (slow); func met
+     - 0
+     - 0 router markers; 8 antenna nets; DRC in the whole run
+     - -
+     - r11_closure_n1.rst

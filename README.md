@@ -8,37 +8,47 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run m3](runs/layout.png)
+![routed layout, run n3](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit 55c296c. Runs m and m3 rebuilt the
-design from the checkout through placement, the clock tree, routing, fill, the GDS with its seal
-ring, and the whole `signoff run` in the four modes. Run m3 (flow of commit e26a6d5) is the
-current result; its verdict is SIGNOFF FAIL (19 checks passed; antenna failed; gatesim, rtl, crossings, routing, DRC, LVS, slack, clocks, electrical and record open), and every failing item stands in `signoff/pending`
-with its figure (see [Open items](#open-items)).
+**Status: not signed off.** Run n3 rebuilt the part from the checkout (flow of commit 855ef4b,
+final stage of 7ef31c4) through synthesis, placement, the clock tree, routing, fill, the GDS
+with its seal ring and fill, and the whole sign-off with `--record` (configuration of commit
+c08154b). Every item that the sign-off or the project's own scripts still fail stands in
+`signoff/pending` with its figure (see [Open items](#open-items)). The RTL changed after the freeze
+at 55c296c for the reasons named in `doc/design_review.rst` (D16 to D19 and the MBIST bus
+registers of run m3's report). The floorplan is in `runs/floorplan.png`.
 
 ## Targets and results
 
+Figures are at the slow corner in func mode with sign-off parasitics and 5% OCV unless a row
+says otherwise. Records: `runs/r10_routing_resource.rst`, `runs/r11_closure_n1.rst`.
+
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns), slow corner with 5% OCV | placed, ideal clocks: WNS -0.05 ns (out_data[1]); routed, sign-off: -1.22 ns on the MBIST write-data bit to the SRAMs' BIST_DIN pins, 35 endpoints, TNS -20.4 ns | runs m (placement) and m3 |
-| sample port | 4.0 ns in, 4.5 ns out against the forwarded clocks | out_data setup above +2 ns; out_valid hold -0.056 ns at the fast corner | run m3 |
-| hold, fast corner | no violation | func: -0.014 ns on 1 endpoint; shift: -0.49 ns on 20 scan hops; capture: -1.24 ns | run m3 |
-| block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload, commit 55c296c |
-| ingest stalls in the sustained run | 0 | 0 | bench run workload, commit 55c296c |
-| cells | about 30,000, ceiling 60,000 | 51,660 logic cells after synthesis (LANES = 1) | runs/r01_lanes_count.rst |
-| core utilization | 52% | 52.1% at the floorplan (871,420 um2 of cells); 56.9% routed, with the tree, hold buffers, repair and diodes | scripts/utilization.py, runs p and m3 |
-| coverage | 90% lines and branches | 99.39% lines, 99.26% branches | signoff coverage, commit 55c296c |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | signoff mutants, commit 55c296c |
-| scan | 8 chains, 2 per group | 8 chains, lengths within one flop in each group; shift simulation through all chains passes (6,853 flops, 25,819 bits) | scripts/scan_shift_sim.py, run m3's final database |
-| no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py, run m3's final database |
-| clock insertion, skew | 3.5 ns, 0.6 ns | slow 3.717 ns and 0.742 ns, fast 1.837 ns and 0.418 ns (flow's tree at placement: 4.76 ns and 2.96 ns) | scripts/clock_report.py, run m3 with sign-off parasitics; runs/r06_clock_tree.rst |
-| hold buffers | under 10% of cell area | 1.42% (917 cells) | scripts/clock_report.py, run m3 |
-| static IR drop | 1.6% at workload power | VDD 0.54% (6.5 mV), VSS 0.62% (7.4 mV), functional workload | signoff ir, run m3 |
-| global routing | no overflow | 1,030 (Metal5 over the turned SRAMs, passed to the detailed router) | runs m and m3 |
-| detailed routing | no marker | 9 shorts on Metal5 after ten iterations; 51 nets over the antenna ratio | run m3, runs/r08_global_route_repair.rst |
-| DRC, LVS | clean | LVS: 4 shorts at the routing shorts (run m3). DRC, whole deck on run m: density only, 17 markers (global Metal2 density and metal-and-fill coverage in 800 um windows over the core); run m3's DRC stopped for time with the same density figures | runs m and m3, runs/r07_first_signoff.rst, runs/r08_global_route_repair.rst |
+| core clock | 118 MHz (8.474 ns) | setup -2.672 ns on 34 endpoints (sample buffer address select to SRAM 3's A_ADDR); run n1: -0.431 ns on 17 | sign-off, runs n3 and n1 |
+| hold, every mode | no violation | func and output hold met; shift and capture -0.750 ns on the ingest FIFO's pointer synchronizer (7 and 6 endpoints) | sign-off, run n3 |
+| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | met at every corner | sign-off, runs n1 and n3 |
+| block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload, run n3's sign-off |
+| ingest stalls in the sustained run | 0 | 0 | bench run workload |
+| cells | about 30,000, ceiling 60,000 | 51,656 logic cells (LANES = 1); 69,912 placed in run n1 | sign-off size, runs/r01_lanes_count.rst |
+| outline | die at most 7,001,400 um2 | 7,001,316 um2 (2,646 um square) | sign-off goals |
+| core utilization | 52% | 52.3% at the floorplan | scripts/utilization.py, run n3 |
+| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; 99.41% lines, 99.28% branches; 29 of 30, 20 of 20 | sign-off, run n3 and commit df139df |
+| scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; shift simulation through all chains passes; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py, run n3 |
+| no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py, run n3 |
+| clock insertion, skew | 3.5 ns, 0.6 ns | slow 3.590 ns and 1.149 ns, fast 1.774 and 0.697 ns (run n1: 3.201/0.764 and 1.530/0.452) | scripts/clock_report.py, runs n3 and n1 |
+| hold buffers | under 10% of cell area | 3.58% | scripts/clock_report.py, run n3 |
+| power and static IR drop | 1.6% at each workload's power | func 90.75 mW (run n1), drop 0.52% VDD, 0.42% VSS; shift workload in SCAN_MODE 51.12 mW, drop 0.27% VDD, 0.21% VSS | sign-off power and ir, runs n1 and n3 |
+| global routing | no overflow | 0 (run m3: 1,030) | runs n1 and n3 |
+| detailed routing | no marker | 0 router markers; 8 nets over the antenna ratio (run m3: 9 shorts, 51 nets) | sign-off routing and antenna, run n3 |
+| signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py, run n3 |
+| LVS, DRC | clean | LVS clean (run n1); DRC in run n3's whole sign-off | sign-off |
 
-The design is one flat level, so flat timing across a hierarchy does not apply.
+The design is one flat level, so flat timing across a hierarchy does not apply. The shift
+workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
+checks on the scan shift bench run with a copy of the configuration that leaves out the
+`[[inserted]]` hold on `test_mode`: that hold, which equivalence and gate-level simulation need,
+would keep netlist simulation out of SCAN_MODE.
 
 ## Using the repository
 
