@@ -90,24 +90,24 @@ sessions.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. The main ones:
+Every open item stands in `signoff/pending` with its figure, and each record under `runs/` says
+what was run and what was not. The main ones, from run n3:
 
-- The size parameter is one lane, set from the first synthesis count (runs/r01_lanes_count.rst).
-  The part therefore sizes two candidate planes per block and has nine SRAMs, not the ten of a
-  two-lane part (design review D12).
-- Setup at sign-off: the MBIST write-data bit reaches 576 BIST_DIN pins on nine SRAMs from one
-  register (-1.22 ns after repair on the global route, -3.71 ns without it in run m). The remedy
-  is a write-value register in each SRAM wrapper, an RTL change after freeze whose reason is this
-  report (runs/r04_port_branches_and_strips.rst, runs/r08_global_route_repair.rst).
-- Hold misses on scan hops in shift and capture mode, and on out_valid at the fast corner; slew and
-  capacitance misses on long nets and at SRAM read pins.
-- Routing: 9 Metal5 shorts beside the turned SRAMs and 51 nets over the antenna ratio in run m3;
-  the flow's antenna repair after the detailed route, which clears the antennas, reopened the
-  route to 151 markers in run m.
-- Clock insertion and skew miss their targets by 0.22 ns and 0.14 ns at the slow corner on run
-  m3's routed tree (branches balanced on placement parasitics); smp_clk's port registers are
-  1.15 ns apart, and tck's tree has slow edges.
-- Capture-mode clock crossings into smp_ready, a gate-level miss in bench run scan_phase (the
-  bench expects out_data at 0 after reset while test mode puts the chains' ends there), and
-  registers that the RTL comparison does not match are open.
-- Scan groups are not within 15% of each other (D13), and two MBIST hazards are open (D16, D17).
+- Setup at the slow corner: -2.672 ns into SRAM 3's address pins, whose net reaches 4.66 ns of
+  slew, after the global route stage's hold repair with a 0.15 ns margin (run n1, without it:
+  -0.431 ns in the lane front).
+- Hold in shift and capture mode: -0.750 ns from the ingest FIFO's Gray read pointer to its
+  synchronizer's first stage, whose port-domain clock comes through the test clock mux.
+- Electrical: 117 pins over the slew limit and 28 over capacitance at the slow corner; clock-pin
+  slew of 587 ps on 29 pins at the typical corner; capture-mode port registers 1.31 ns from their
+  mean against 1.2 ns.
+- Core clock skew 1.149 ns against 0.6 ns at the slow corner (insertion 3.590 ns, met); the
+  leaf balancing on global-route parasitics did not run to the end (run n2).
+- 8 nets over the antenna ratio.
+- The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
+  no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
+- Scan groups of 1,209 to 2,036 flip-flops against a 15% balance (D13), stated with its cause
+  and test-time cost in the specification.
+- One mutant of 30 survives in the MEL/VLC SRAM collar's compare, which needs a faulty macro.
+- A repair stage on the routed database could not run: the router does not read back its own
+  extension wires at off-grid macro and pad pins (DRT-1010, `runs/r11_closure_n1.rst`).
