@@ -68,8 +68,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement, `signoff
 on the placed database and the floorplan check.
 
 Other targets: `make synth floorplan place cts route final` (flow stages, in `build/orfs`),
-`make gds` (seal ring and fill, `flow/scripts/seal_fill.py`), `make views` (hand-off views), `make signoff` (rebuild from the checkout, then the whole
-sign-off and the project's own checks), `make cases` (regenerate the bench vectors).
+`make gds` (seal ring and fill, `flow/scripts/seal_fill.py`), `make views` (hand-off views and their check), `make pad-map`, `make pictures`, `make signoff` (rebuild from the checkout, then the whole
+sign-off and the project's own checks), `make shift-power` (power and IR of the shift workload), `make ir-maps` (drop map per rail), `make cases` (regenerate the bench vectors).
 
 `build/` is a scratch folder; link it to a folder under `/var/cache` to keep results between
 sessions.
