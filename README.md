@@ -13,7 +13,9 @@ one flat level.
 **Status: not signed off.** Run n3 rebuilt the part from the checkout (flow of commit 855ef4b,
 final stage of 7ef31c4) through synthesis, placement, the clock tree, routing, fill, the GDS
 with its seal ring and fill, and the whole sign-off with `--record` (configuration of commit
-c08154b). Every item that the sign-off or the project's own scripts still fail stands in
+c08154b): SIGNOFF FAIL with 23 checks passed (`runs/signoff_n3.txt`, `runs/signoff.csv`); slack,
+clocks, electrical, antenna and the top-layer limit are open. Every item that the sign-off or the
+project's own scripts still fail stands in
 `signoff/pending` with its figure (see [Open items](#open-items)). The RTL changed after the freeze
 at 55c296c for the reasons named in `doc/design_review.rst` (D16 to D19 and the MBIST bus
 registers of run m3's report). The floorplan is in `runs/floorplan.png`.
@@ -38,11 +40,11 @@ says otherwise. Records: `runs/r10_routing_resource.rst`, `runs/r11_closure_n1.r
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py, run n3 |
 | clock insertion, skew | 3.5 ns, 0.6 ns | slow 3.590 ns and 1.149 ns, fast 1.774 and 0.697 ns (run n1: 3.201/0.764 and 1.530/0.452) | scripts/clock_report.py, runs n3 and n1 |
 | hold buffers | under 10% of cell area | 3.58% | scripts/clock_report.py, run n3 |
-| power and static IR drop | 1.6% at each workload's power | func 90.75 mW (run n1), drop 0.52% VDD, 0.42% VSS; shift workload in SCAN_MODE 51.12 mW, drop 0.27% VDD, 0.21% VSS | sign-off power and ir, runs n1 and n3 |
+| power and static IR drop | 1.6% at each workload's power | func 89.66 mW, drop 0.57% VDD, 0.41% VSS; shift workload in SCAN_MODE 51.12 mW, drop 0.27% VDD, 0.21% VSS (maps in runs/img) | sign-off power and ir, run n3 |
 | global routing | no overflow | 0 (run m3: 1,030) | runs n1 and n3 |
 | detailed routing | no marker | 0 router markers; 8 nets over the antenna ratio (run m3: 9 shorts, 51 nets) | sign-off routing and antenna, run n3 |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py, run n3 |
-| LVS, DRC | clean | LVS clean (run n1); DRC in run n3's whole sign-off | sign-off |
+| LVS, DRC | clean | LVS clean; DRC clean (main and density decks; the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off, run n3 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The shift
 workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
