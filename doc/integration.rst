@@ -309,13 +309,32 @@ Memory test
 
 The memory test runs March C- over the nine SRAMs at core speed and is started and read through the TAP.
 
-1. Make sure that the part is idle: STATUS (0x02) reads 0, no beat is offered and ``rst_n`` is high.
+1. Make sure that the part is idle: STATUS (0x02) reads 0 and no beat is offered. ``rst_n`` must have been high for at least five rising ``core_clk`` edges.
 2. Load the MBIST instruction (0101) and scan its 11-bit data register with bit 0 set. Update-DR starts the run.
-3. Wait at least 38,400 ``core_clk`` cycles (0.33 ms at 118 MHz).
+3. Wait at least 38,440 ``core_clk`` cycles (0.33 ms at 118 MHz) and two TCK cycles, or scan the register with bit 0 clear until ``running`` reads 0.
 4. Scan the MBIST register again. A passing run captures ``running`` 0, ``done`` 1 and the nine fail bits at 0. Fail bit 0 to 3 are the sample SRAMs, 4 and 5 the MagSgn SRAMs, 6 and 7 the MEL/VLC SRAMs and 8 the row store.
-5. When the run ends the pipeline restarts empty, as after a soft reset, and ``smp_ready`` rises again. The run overwrites every SRAM.
+5. When the run ends the pipeline restarts empty, as after a soft reset, and ``smp_ready`` rises again after the clear handshake. The run overwrites every SRAM.
 
-While the run lasts ``smp_ready`` is low, and any block in flight is lost. A start while a run is in progress is ignored, and ``rst_n`` stops a run and clears its result. Three open items bear on this procedure: a start request loaded while ``rst_n`` is low survives the reset, a soft reset during a run has no defined outcome, and the MBIST write data misses setup by 1.22 ns at the slow corner. Until they are closed, start a run only with ``rst_n`` high, never write CTRL during a run, and run ``core_clk`` at 100 MHz or below at the slow corner (scaled from run m3, this leaves about +0.26 ns on that path).
+While the run lasts ``smp_ready`` is low. A run started while blocks are in flight still completes with a valid result, because the pipeline is held and its SRAM accesses end before ``BIST_EN`` rises, and every port of a macro is idle for two cycles on each side of a change of ``BIST_EN``. The blocks in flight are lost and a frame on the output port is cut short, so the FPGA must discard a partial frame. The first block sent after the run is coded correctly, because each word packer restarts on the first beat of a sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Outcome
+   * - start while a run is in progress
+     - ignored, and the run continues
+   * - start loaded while ``rst_n`` is low, or within four ``core_clk`` edges after it rises
+     - dropped, and no run starts. The start must be loaded again.
+   * - soft reset (CTRL write) during a run
+     - ignored by the run, which ends with the same result
+   * - ``rst_n`` during a run
+     - the run stops, and the register reads ``running`` 0 and ``done`` 0 until a new run is started
+   * - ``trst_n`` or a TAP reset during a run
+     - the run continues to its end, and its result can be read after a new MBIST instruction
+
+The full behaviour is given in the interface reference (MBIST register, and Requests that meet).
 
 Scan test
 ---------
@@ -329,6 +348,8 @@ Scan test uses the TAP, ``core_clk``, ``rst_n``, ``smp_valid`` and 16 data pins.
 5. Shift out the captured values while the next pattern is shifted in.
 6. Load another instruction or pulse ``trst_n`` to leave test mode, then pulse ``rst_n`` before functional use.
 
+The pins that are not scan pins keep their functional drivers in test mode: ``out_data[15:8]`` and ``out_valid`` from the egress's output registers, ``smp_ready`` from its own register and ``spi_miso`` from the SPI slave. They are 0 while ``rst_n`` is low and carry scan data while shifting, so the output port sends no frame in test mode. The scan outputs ``out_data[7:0]`` show the last flip-flop of each chain and are undefined after ``rst_n`` until the chains have been shifted, because not every flip-flop has a reset. The ``smp_ready`` register is not on a chain. In test mode it takes group 2's clock and loads from group 2's port logic on every group-2 edge, so its value follows the scan data while shifting and carries no meaning, and the capture edge loads it with the rest of group 2. Its pin is timed against group 2's shift clock in shift mode and against ``core_clk`` in capture.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 12 22 22 32
@@ -337,49 +358,49 @@ Scan test uses the TAP, ``core_clk``, ``rst_n``, ``smp_valid`` and 16 data pins.
      - Group
      - Scan input
      - Scan output
-     - Flip-flops (run m3)
+     - Flip-flops (run n3)
    * - 0
      - 0
      - ``smp_data[0]``
      - ``out_data[0]``
-     - 598
+     - 605
    * - 1
      - 0
      - ``smp_data[1]``
      - ``out_data[1]``
-     - 597
+     - 604
    * - 2
      - 1
      - ``smp_data[2]``
      - ``out_data[2]``
-     - 1,017
+     - 1,018
    * - 3
      - 1
      - ``smp_data[3]``
      - ``out_data[3]``
-     - 1,017
+     - 1,018
    * - 4
      - 2
      - ``smp_data[4]``
      - ``out_data[4]``
-     - 937
+     - 965
    * - 5
      - 2
      - ``smp_data[5]``
      - ``out_data[5]``
-     - 936
+     - 964
    * - 6
      - 3
      - ``smp_data[6]``
      - ``out_data[6]``
-     - 876
+     - 906
    * - 7
      - 3
      - ``smp_data[7]``
      - ``out_data[7]``
-     - 875
+     - 905
 
-The chains hold 6,853 flip-flops. A pattern takes four pad cycles per flip-flop of the longest chain, so a load with the 1,017-bit chains of group 1 takes 4,068 pad cycles (40.7 us at 100 MHz). Shorter chains are loaded with leading filler bits. A scan input may change 0.0 to 4.0 ns after a shift edge of its group and is taken at the group's next shift edge, four pad cycles later. A scan output changes after a shift edge of its group and is valid at least 4.5 ns before the group's next one. The chain members and their order are written by the flow to ``scan_chains.rpt`` in its reports folder, and ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a final database. Memory test covers the SRAMs, which scan does not.
+The chains hold 6,985 flip-flops. A pattern takes four pad cycles per flip-flop of the longest chain, so a load with the 1,018-bit chains of group 1 takes 4,072 pad cycles (40.7 us at 100 MHz). Shorter chains are loaded with leading filler bits. A scan input may change 0.0 to 4.0 ns after a shift edge of its group and is taken at the group's next shift edge, four pad cycles later. A scan output changes after a shift edge of its group and is valid at least 4.5 ns before the group's next one. The chain members and their order are written by the flow to ``scan_chains.rpt`` in its reports folder, and ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a final database. Memory test covers the SRAMs, which scan does not.
 
 Hand-off views
 --------------
