@@ -274,30 +274,34 @@ Frames are 24 bits in SPI mode 0: a read bit, a 7-bit address and 16 data bits, 
 Power and IR drop
 -----------------
 
+Each workload is simulated on the final netlist, and the sign-off computes its power at the typical corner with that mode's constraints. The func workload is the testbench's sustained run (``workload``) with ``core_clk`` at 118 MHz and the ports at 100 MHz. The shift workload is the testbench's scan shift run (``scan_shift``) in SCAN_MODE with the ``core_clk`` pad at 100 MHz, so each group shifts at 25 MHz.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 14 14 14 14
+   :widths: 10 10 14 18 18 30
 
    * - Mode
-     - Workload
+     - Run
      - Power
      - VDD drop
      - VSS drop
-     - Limit
+     - VDD and VSS drop at 1.25 times the power
    * - func
-     - testbench run ``workload``, typical corner
-     - 91.7 mW
-     - 0.54% (6.5 mV)
-     - 0.62% (7.4 mV)
-     - 1.6%
+     - n1
+     - 90.75 mW
+     - 0.52% (6.2 mV)
+     - 0.42% (5.0 mV)
+     - 0.65% and 0.53%
    * - shift
-     - scan shift run on the final netlist
-     - not measured
-     - not measured
-     - not measured
-     - 1.6%
+     - n1
+     - 51.11 mW
+     - 0.27% (3.2 mV)
+     - 0.21% (2.5 mV)
+     - 0.34% and 0.26%
 
-In func mode the clock trees take 34.9 mW, the registers 26.5 mW, the logic 7.4 mW, the SRAMs 4.4 mW and the pads 18.6 mW, and leakage is 0.02 mW. The activity comes from a simulation without cell delays, so glitch power is left out. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. At 1.25 times the workload power the drops are 0.67% and 0.77% against the requirement of 2%. The shift workload is an open item. Capture and MBIST power were not measured.
+The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current.
+
+In func mode the clock trees take 33.9 mW, the registers 27.0 mW, the logic 6.9 mW, the SRAMs 4.4 mW and the pads 18.6 mW. In shift mode the same parts take 9.7, 16.2, 7.9, 9.1 and 8.2 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured.
 
 Test access port
 ----------------
