@@ -8,7 +8,7 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run m3](runs/layout.png)
+![routed layout, run n3](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 55c296c. Runs m and m3 rebuilt the
 design from the checkout through placement, the clock tree, routing, fill, the GDS with its seal
