@@ -178,12 +178,12 @@ Reset sequence
 3. Release ``rst_n``. The core domain leaves reset on the third rising edge of ``core_clk`` and the port domain on the third rising edge of ``smp_clk``.
 4. Wait for ``smp_ready`` to rise, within 16 ``smp_clk`` cycles at the nominal frequencies, then send the first header.
 
-``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 3.7 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). The SPI can be used from the third rising ``core_clk`` edge after ``rst_n`` rises. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
+``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 4.6 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). The SPI can be used from the third rising ``core_clk`` edge after ``rst_n`` rises. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
 
 Port timing
 -----------
 
-The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run m3, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
+The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run n3, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,68 +196,68 @@ The budgets of the interface reference hold at the pins against the clock that t
      - fast
    * - ``smp_data``, ``smp_valid`` setup to rising ``smp_clk``
      - at most 6.0
-     - 4.53
-     - 2.78
-     - 1.85
+     - 4.15
+     - 2.51
+     - 1.63
    * - ``smp_data``, ``smp_valid`` hold after rising ``smp_clk``
      - at most 0.0
-     - -1.83
-     - -1.02
-     - -0.61
+     - -2.16
+     - -1.23
+     - -0.74
    * - rising ``smp_clk`` to ``smp_ready``, latest
      - at most 5.5
-     - 4.53
-     - 2.75
-     - 1.90
+     - 4.43
+     - 2.68
+     - 1.84
    * - rising ``smp_clk`` to ``smp_ready``, earliest
      - at least 0.0
-     - 4.34
-     - 2.44
-     - 1.59
+     - 4.24
+     - 2.37
+     - 1.53
    * - rising ``smp_clk`` to rising ``out_clk``
      -
-     - 7.36 to 7.47
-     - 4.47 to 4.56
-     - 2.98 to 3.04
+     - 5.22 to 5.30
+     - 3.25 to 3.31
+     - 2.28 to 2.33
    * - rising ``smp_clk`` to ``out_data``, ``out_valid``
      -
-     - 8.37 to 9.37
-     - 4.91 to 5.78
-     - 3.16 to 3.88
+     - 6.41 to 7.21
+     - 3.80 to 4.49
+     - 2.54 to 3.09
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, latest
      - at most 5.5
-     - 2.01
-     - 1.31
-     - 0.90
+     - 1.99
+     - 1.24
+     - 0.80
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, earliest
      - at least 0.0
-     - 0.90
-     - 0.36
-     - 0.12
+     - 1.10
+     - 0.49
+     - 0.21
    * - ``tms``, ``tdi`` setup to rising ``tck``
      - at most 30.0
-     - 7.78
-     - 4.46
-     - 2.64
+     - 6.25
+     - 3.68
+     - 2.29
    * - ``tms``, ``tdi`` hold after rising ``tck``
      - at most 0.0
-     - -2.04
-     - -1.15
-     - -0.68
+     - -2.84
+     - -1.60
+     - -0.92
    * - rising ``tck`` to ``tdo``, latest
      - at most 30.0
-     - 5.41
-     - 3.36
-     - 2.35
+     - 5.44
+     - 3.39
+     - 2.37
    * - rising ``tck`` to ``tdo``, earliest (TDO hold)
      -
-     - 5.07
-     - 2.95
-     - 1.97
+     - 5.11
+     - 2.98
+     - 1.99
 
-The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.12 to 2.01 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
+The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.21 to 1.99 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
 
-The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 1.97 ns, the earliest ``tdo`` change at the fast corner.
+The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 1.99 ns, the earliest ``tdo`` change at the fast corner.
 
 The models also carry arcs that the board does not need. ``smp_data[0]`` to ``smp_data[3]``, ``smp_data[6]`` and ``smp_data[7]`` have checks against ``core_clk``, which are their scan-input paths to the first flip-flop of a chain, timed in the functional view although ``scan_en`` is low there. ``spi_cs_n``, ``spi_mosi`` and ``spi_miso`` are timed against ``core_clk``, which samples them. The SPI timing at the pins is the table of the interface reference (SPI port, Timing), and ``rst_n`` has only its minimum length.
 
@@ -436,7 +436,7 @@ Hand-off views
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own with only that corner loaded, because with several corners loaded the tool merges the clock-to-output times of all of them. It is written from the func constraints without the board driver, which would add its delay to every clock pin and input, and with ``out_clk`` as an echo of ``smp_clk``, so that ``out_clk`` has a clock-to-output arc from ``smp_clk`` like the data that it forwards. A model holds setup and hold against the capturing clock, the latest clock-to-output against a 1 to 15 pF load and the clock tree delays. It holds no earliest clock-to-output, no OCV and no clock uncertainty, and it models func mode only. The test modes are timed by their SDC files.
 
-``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run m3 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
+``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run n3 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
 
 Open items
 ----------
