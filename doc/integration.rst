@@ -3,7 +3,7 @@ hte_chip integration notes
 
 hte_chip is a square die of 2,646 um a side with 84 pads, 21 on each edge, a seal ring and fill. The core is 1,944 um a side. The part keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
 
-The part is not signed off. The figures below come from run m3, the routed database of flow commit e26a6d5 and its sign-off, unless another run is named. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
+The part is not signed off. The figures below come from run n3, the closing routed database, and its sign-off, unless another run is named. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
 
 Pinout
 ------
