@@ -3,7 +3,7 @@ hte_chip integration notes
 
 hte_chip is a square die of 2,646 um a side with 84 pads, 21 on each edge, a seal ring and fill. The core is 1,944 um a side. The part keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
 
-The part is not signed off. The figures below come from run m3, the routed database of flow commit e26a6d5 and its sign-off, unless another run is named. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
+The part is not signed off. The figures below come from run n3, the closing routed database, and its sign-off, unless another run is named. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
 
 Pinout
 ------
@@ -178,12 +178,12 @@ Reset sequence
 3. Release ``rst_n``. The core domain leaves reset on the third rising edge of ``core_clk`` and the port domain on the third rising edge of ``smp_clk``.
 4. Wait for ``smp_ready`` to rise, within 16 ``smp_clk`` cycles at the nominal frequencies, then send the first header.
 
-``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 3.7 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). The SPI can be used from the third rising ``core_clk`` edge after ``rst_n`` rises. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
+``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 4.6 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). The SPI can be used from the third rising ``core_clk`` edge after ``rst_n`` rises. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
 
 Port timing
 -----------
 
-The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run m3, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
+The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run n3, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,68 +196,68 @@ The budgets of the interface reference hold at the pins against the clock that t
      - fast
    * - ``smp_data``, ``smp_valid`` setup to rising ``smp_clk``
      - at most 6.0
-     - 4.53
-     - 2.78
-     - 1.85
+     - 4.15
+     - 2.51
+     - 1.63
    * - ``smp_data``, ``smp_valid`` hold after rising ``smp_clk``
      - at most 0.0
-     - -1.83
-     - -1.02
-     - -0.61
+     - -2.16
+     - -1.23
+     - -0.74
    * - rising ``smp_clk`` to ``smp_ready``, latest
      - at most 5.5
-     - 4.53
-     - 2.75
-     - 1.90
+     - 4.43
+     - 2.68
+     - 1.84
    * - rising ``smp_clk`` to ``smp_ready``, earliest
      - at least 0.0
-     - 4.34
-     - 2.44
-     - 1.59
+     - 4.24
+     - 2.37
+     - 1.53
    * - rising ``smp_clk`` to rising ``out_clk``
      -
-     - 7.36 to 7.47
-     - 4.47 to 4.56
-     - 2.98 to 3.04
+     - 5.22 to 5.30
+     - 3.25 to 3.31
+     - 2.28 to 2.33
    * - rising ``smp_clk`` to ``out_data``, ``out_valid``
      -
-     - 8.37 to 9.37
-     - 4.91 to 5.78
-     - 3.16 to 3.88
+     - 6.41 to 7.21
+     - 3.80 to 4.49
+     - 2.54 to 3.09
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, latest
      - at most 5.5
-     - 2.01
-     - 1.31
-     - 0.90
+     - 1.99
+     - 1.24
+     - 0.80
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, earliest
      - at least 0.0
-     - 0.90
-     - 0.36
-     - 0.12
+     - 1.10
+     - 0.49
+     - 0.21
    * - ``tms``, ``tdi`` setup to rising ``tck``
      - at most 30.0
-     - 7.78
-     - 4.46
-     - 2.64
+     - 6.25
+     - 3.68
+     - 2.29
    * - ``tms``, ``tdi`` hold after rising ``tck``
      - at most 0.0
-     - -2.04
-     - -1.15
-     - -0.68
+     - -2.84
+     - -1.60
+     - -0.92
    * - rising ``tck`` to ``tdo``, latest
      - at most 30.0
-     - 5.41
-     - 3.36
-     - 2.35
+     - 5.44
+     - 3.39
+     - 2.37
    * - rising ``tck`` to ``tdo``, earliest (TDO hold)
      -
-     - 5.07
-     - 2.95
-     - 1.97
+     - 5.11
+     - 2.98
+     - 1.99
 
-The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.12 to 2.01 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
+The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.21 to 1.99 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
 
-The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 1.97 ns, the earliest ``tdo`` change at the fast corner.
+The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 1.99 ns, the earliest ``tdo`` change at the fast corner.
 
 The models also carry arcs that the board does not need. ``smp_data[0]`` to ``smp_data[3]``, ``smp_data[6]`` and ``smp_data[7]`` have checks against ``core_clk``, which are their scan-input paths to the first flip-flop of a chain, timed in the functional view although ``scan_en`` is low there. ``spi_cs_n``, ``spi_mosi`` and ``spi_miso`` are timed against ``core_clk``, which samples them. The SPI timing at the pins is the table of the interface reference (SPI port, Timing), and ``rst_n`` has only its minimum length.
 
@@ -274,30 +274,34 @@ Frames are 24 bits in SPI mode 0: a read bit, a 7-bit address and 16 data bits, 
 Power and IR drop
 -----------------
 
+Each workload is simulated on the final netlist, and the sign-off computes its power at the typical corner with that mode's constraints. The func workload is the testbench's sustained run (``workload``) with ``core_clk`` at 118 MHz and the ports at 100 MHz. The shift workload is the testbench's scan shift run (``scan_shift``) in SCAN_MODE with the ``core_clk`` pad at 100 MHz, so each group shifts at 25 MHz.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 14 14 14 14
+   :widths: 10 10 14 18 18 30
 
    * - Mode
-     - Workload
+     - Run
      - Power
      - VDD drop
      - VSS drop
-     - Limit
+     - VDD and VSS drop at 1.25 times the power
    * - func
-     - testbench run ``workload``, typical corner
-     - 91.7 mW
-     - 0.54% (6.5 mV)
-     - 0.62% (7.4 mV)
-     - 1.6%
+     - n1
+     - 90.75 mW
+     - 0.52% (6.2 mV)
+     - 0.42% (5.0 mV)
+     - 0.65% and 0.53%
    * - shift
-     - scan shift run on the final netlist
-     - not measured
-     - not measured
-     - not measured
-     - 1.6%
+     - n1
+     - 51.11 mW
+     - 0.27% (3.2 mV)
+     - 0.21% (2.5 mV)
+     - 0.34% and 0.26%
 
-In func mode the clock trees take 34.9 mW, the registers 26.5 mW, the logic 7.4 mW, the SRAMs 4.4 mW and the pads 18.6 mW, and leakage is 0.02 mW. The activity comes from a simulation without cell delays, so glitch power is left out. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. At 1.25 times the workload power the drops are 0.67% and 0.77% against the requirement of 2%. The shift workload is an open item. Capture and MBIST power were not measured.
+The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current.
+
+In func mode the clock trees take 33.9 mW, the registers 27.0 mW, the logic 6.9 mW, the SRAMs 4.4 mW and the pads 18.6 mW. In shift mode the same parts take 9.7, 16.2, 7.9, 9.1 and 8.2 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured.
 
 Test access port
 ----------------
@@ -309,13 +313,32 @@ Memory test
 
 The memory test runs March C- over the nine SRAMs at core speed and is started and read through the TAP.
 
-1. Make sure that the part is idle: STATUS (0x02) reads 0, no beat is offered and ``rst_n`` is high.
+1. Make sure that the part is idle: STATUS (0x02) reads 0 and no beat is offered. ``rst_n`` must have been high for at least five rising ``core_clk`` edges.
 2. Load the MBIST instruction (0101) and scan its 11-bit data register with bit 0 set. Update-DR starts the run.
-3. Wait at least 38,400 ``core_clk`` cycles (0.33 ms at 118 MHz).
+3. Wait at least 38,440 ``core_clk`` cycles (0.33 ms at 118 MHz) and two TCK cycles, or scan the register with bit 0 clear until ``running`` reads 0.
 4. Scan the MBIST register again. A passing run captures ``running`` 0, ``done`` 1 and the nine fail bits at 0. Fail bit 0 to 3 are the sample SRAMs, 4 and 5 the MagSgn SRAMs, 6 and 7 the MEL/VLC SRAMs and 8 the row store.
-5. When the run ends the pipeline restarts empty, as after a soft reset, and ``smp_ready`` rises again. The run overwrites every SRAM.
+5. When the run ends the pipeline restarts empty, as after a soft reset, and ``smp_ready`` rises again after the clear handshake. The run overwrites every SRAM.
 
-While the run lasts ``smp_ready`` is low, and any block in flight is lost. A start while a run is in progress is ignored, and ``rst_n`` stops a run and clears its result. Three open items bear on this procedure: a start request loaded while ``rst_n`` is low survives the reset, a soft reset during a run has no defined outcome, and the MBIST write data misses setup by 1.22 ns at the slow corner. Until they are closed, start a run only with ``rst_n`` high, never write CTRL during a run, and run ``core_clk`` at 100 MHz or below at the slow corner (scaled from run m3, this leaves about +0.26 ns on that path).
+While the run lasts ``smp_ready`` is low. A run started while blocks are in flight still completes with a valid result, because the pipeline is held and its SRAM accesses end before ``BIST_EN`` rises, and every port of a macro is idle for two cycles on each side of a change of ``BIST_EN``. The blocks in flight are lost and a frame on the output port is cut short, so the FPGA must discard a partial frame. The first block sent after the run is coded correctly, because each word packer restarts on the first beat of a sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Outcome
+   * - start while a run is in progress
+     - ignored, and the run continues
+   * - start loaded while ``rst_n`` is low, or within four ``core_clk`` edges after it rises
+     - dropped, and no run starts. The start must be loaded again.
+   * - soft reset (CTRL write) during a run
+     - ignored by the run, which ends with the same result
+   * - ``rst_n`` during a run
+     - the run stops, and the register reads ``running`` 0 and ``done`` 0 until a new run is started
+   * - ``trst_n`` or a TAP reset during a run
+     - the run continues to its end, and its result can be read after a new MBIST instruction
+
+The full behaviour is given in the interface reference (MBIST register, and Requests that meet).
 
 Scan test
 ---------
@@ -329,6 +352,8 @@ Scan test uses the TAP, ``core_clk``, ``rst_n``, ``smp_valid`` and 16 data pins.
 5. Shift out the captured values while the next pattern is shifted in.
 6. Load another instruction or pulse ``trst_n`` to leave test mode, then pulse ``rst_n`` before functional use.
 
+The pins that are not scan pins keep their functional drivers in test mode: ``out_data[15:8]`` and ``out_valid`` from the egress's output registers, ``smp_ready`` from its own register and ``spi_miso`` from the SPI slave. They are 0 while ``rst_n`` is low and carry scan data while shifting, so the output port sends no frame in test mode. The scan outputs ``out_data[7:0]`` show the last flip-flop of each chain and are undefined after ``rst_n`` until the chains have been shifted, because not every flip-flop has a reset. The ``smp_ready`` register is not on a chain. In test mode it takes group 2's clock and loads from group 2's port logic on every group-2 edge, so its value follows the scan data while shifting and carries no meaning, and the capture edge loads it with the rest of group 2. Its pin is timed against group 2's shift clock in shift mode and against ``core_clk`` in capture.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 12 22 22 32
@@ -337,49 +362,49 @@ Scan test uses the TAP, ``core_clk``, ``rst_n``, ``smp_valid`` and 16 data pins.
      - Group
      - Scan input
      - Scan output
-     - Flip-flops (run m3)
+     - Flip-flops (run n3)
    * - 0
      - 0
      - ``smp_data[0]``
      - ``out_data[0]``
-     - 598
+     - 605
    * - 1
      - 0
      - ``smp_data[1]``
      - ``out_data[1]``
-     - 597
+     - 604
    * - 2
      - 1
      - ``smp_data[2]``
      - ``out_data[2]``
-     - 1,017
+     - 1,018
    * - 3
      - 1
      - ``smp_data[3]``
      - ``out_data[3]``
-     - 1,017
+     - 1,018
    * - 4
      - 2
      - ``smp_data[4]``
      - ``out_data[4]``
-     - 937
+     - 965
    * - 5
      - 2
      - ``smp_data[5]``
      - ``out_data[5]``
-     - 936
+     - 964
    * - 6
      - 3
      - ``smp_data[6]``
      - ``out_data[6]``
-     - 876
+     - 906
    * - 7
      - 3
      - ``smp_data[7]``
      - ``out_data[7]``
-     - 875
+     - 905
 
-The chains hold 6,853 flip-flops. A pattern takes four pad cycles per flip-flop of the longest chain, so a load with the 1,017-bit chains of group 1 takes 4,068 pad cycles (40.7 us at 100 MHz). Shorter chains are loaded with leading filler bits. A scan input may change 0.0 to 4.0 ns after a shift edge of its group and is taken at the group's next shift edge, four pad cycles later. A scan output changes after a shift edge of its group and is valid at least 4.5 ns before the group's next one. The chain members and their order are written by the flow to ``scan_chains.rpt`` in its reports folder, and ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a final database. Memory test covers the SRAMs, which scan does not.
+The chains hold 6,985 flip-flops. A pattern takes four pad cycles per flip-flop of the longest chain, so a load with the 1,018-bit chains of group 1 takes 4,072 pad cycles (40.7 us at 100 MHz). Shorter chains are loaded with leading filler bits. A scan input may change 0.0 to 4.0 ns after a shift edge of its group and is taken at the group's next shift edge, four pad cycles later. A scan output changes after a shift edge of its group and is valid at least 4.5 ns before the group's next one. The chain members and their order are written by the flow to ``scan_chains.rpt`` in its reports folder, and ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a final database. Memory test covers the SRAMs, which scan does not.
 
 Hand-off views
 --------------
@@ -411,7 +436,7 @@ Hand-off views
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own with only that corner loaded, because with several corners loaded the tool merges the clock-to-output times of all of them. It is written from the func constraints without the board driver, which would add its delay to every clock pin and input, and with ``out_clk`` as an echo of ``smp_clk``, so that ``out_clk`` has a clock-to-output arc from ``smp_clk`` like the data that it forwards. A model holds setup and hold against the capturing clock, the latest clock-to-output against a 1 to 15 pF load and the clock tree delays. It holds no earliest clock-to-output, no OCV and no clock uncertainty, and it models func mode only. The test modes are timed by their SDC files.
 
-``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run m3 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
+``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run n3 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
 
 Open items
 ----------
