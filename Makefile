@@ -11,7 +11,8 @@ REPORTS = build/orfs/reports/ihp-sg13g2/hte_chip/base
 VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
-        synth floorplan place cts route final gds views signoff own-checks cases clean
+        synth floorplan place cts route final gds views signoff own-checks cases clean \
+        netlist-sims netlist-scan netlist-mbist netlist-tap
 
 # the test command: everything CI runs
 test ci:
@@ -97,5 +98,31 @@ own-checks:
 	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --macros 9
 	python3 scripts/utilization.py $(RESULTS)/2_floorplan.odb
 
+# scan, memory BIST and TAP simulations on the final netlist, back-annotated at each corner
+# with SDF from the sign-off SPEF; point SIM_NETLIST and SIM_SPEF at another run to simulate it
+SIM_NETLIST ?= $(RESULTS)/6_final.v
+SIM_SPEF ?= build/signoff/hte_chip/parasitics
+SIM_CORNERS ?= slow fast
+NETLIST_SIM = python3 scripts/netlist_sim.py --netlist $(SIM_NETLIST) --spef-dir $(SIM_SPEF)
+
+netlist-sims: netlist-scan netlist-mbist netlist-tap
+
+netlist-scan: $(foreach corner,$(SIM_CORNERS),netlist-scan-$(corner))
+netlist-mbist: $(foreach corner,$(SIM_CORNERS),netlist-mbist-$(corner))
+netlist-tap: $(foreach corner,$(SIM_CORNERS),netlist-tap-$(corner))
+
+.SECONDARY: $(foreach corner,$(SIM_CORNERS),netlist-prepare-$(corner))
+netlist-prepare-%:
+	$(NETLIST_SIM) --corner $* prepare
+
+netlist-scan-%: netlist-prepare-%
+	$(NETLIST_SIM) --corner $* scan
+
+netlist-mbist-%: netlist-prepare-%
+	$(NETLIST_SIM) --corner $* mbist
+
+netlist-tap-%: netlist-prepare-%
+	$(NETLIST_SIM) --corner $* tap
+
 clean:
-	rm -rf build/orfs build/signoff build/views build/floorplan
+	rm -rf build/orfs build/signoff build/views build/floorplan build/netlist_sims
