@@ -287,21 +287,21 @@ Each workload is simulated on the final netlist, and the sign-off computes its p
      - VSS drop
      - VDD and VSS drop at 1.25 times the power
    * - func
-     - n1
-     - 90.75 mW
-     - 0.52% (6.2 mV)
-     - 0.42% (5.0 mV)
-     - 0.65% and 0.53%
+     - n3
+     - 89.66 mW
+     - 0.57% (6.9 mV)
+     - 0.41% (4.9 mV)
+     - 0.71% and 0.52%
    * - shift
-     - n1
-     - 51.11 mW
+     - n3
+     - 51.12 mW
      - 0.27% (3.2 mV)
      - 0.21% (2.5 mV)
-     - 0.34% and 0.26%
+     - 0.33% and 0.26%
 
-The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current.
+The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. The func workload's drop maps are ``runs/img/n3_ir_vdd.png`` and ``runs/img/n3_ir_vss.png``. The shift figures come from ``make shift-power``, which runs the sign-off's power and IR checks on the scan shift run of the same database.
 
-In func mode the clock trees take 33.9 mW, the registers 27.0 mW, the logic 6.9 mW, the SRAMs 4.4 mW and the pads 18.6 mW. In shift mode the same parts take 9.7, 16.2, 7.9, 9.1 and 8.2 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured.
+In func mode the clock trees take 32.6 mW, the registers 27.0 mW, the logic 7.1 mW, the SRAMs 4.4 mW and the pads 18.6 mW. In shift mode the same parts take 9.4, 16.2, 8.3, 9.1 and 8.2 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured. Run n1 gave 90.75 mW (0.52% and 0.42%) in func mode and 51.11 mW (0.27% and 0.21%) in shift mode.
 
 Test access port
 ----------------
