@@ -441,7 +441,7 @@ Each Liberty model is written by ``write_timing_model`` in an OpenROAD session o
 Open items
 ----------
 
-Each item stands in ``signoff/pending``. The figures are those of run m3 with sign-off parasitics.
+Each item stands in ``signoff/pending``, and the figures are those of run n3 with sign-off parasitics. DRC, LVS, the testbench on the final netlist, equivalence and the clock-domain crossings pass in run n3.
 
 .. list-table::
    :header-rows: 1
@@ -451,41 +451,26 @@ Each item stands in ``signoff/pending``. The figures are those of run m3 with si
      - Figure
      - Effect on integration
    * - setup, func and mbist
-     - -1.22 ns at the slow corner on 35 endpoints (TNS -20.38 ns), the MBIST write-data bit to the SRAMs' ``BIST_DIN`` pins
-     - memory test at 118 MHz is not assured at the slow corner (see Memory test)
-   * - output hold, func
-     - -0.056 ns on ``out_valid`` and 8 more outputs at the fast corner with OCV; -0.014 ns on one internal endpoint
-     - the FPGA's capture of the output port needs a hold time below -0.06 ns at the pins until it is closed
-   * - shift and capture
-     - shift setup -1.82 ns (``smp_data[3]`` to its port register) and shift hold -0.49 ns on 20 scan hops at the fast corner; capture hold -2.37 ns (``smp_data[3]`` to a scan hop) and recovery -0.105 ns on 8 endpoints from ``rst_n`` at the slow corner
-     - scan test is not assured at the stated pad clocks and corners
-   * - clock trees
-     - ``core_clk`` insertion 3.717 ns and skew 0.742 ns at the slow corner against 3.5 ns and 0.6 ns; ``smp_clk`` port registers 1.15 ns apart against 0.5 ns; ``tck`` slew 899 ps on 16 boundary register clock pins (``scripts/clock_report.py`` and the sign-off)
-     - none at the pins beyond the figures of Port timing
+     - -2.672 ns at the slow corner on 34 endpoints (TNS -6.91 ns), from ``wr_half`` through the sample buffer's address select to SRAM 3's ``A_ADDR``, whose net has a 4.66 ns slew
+     - ``core_clk`` at 118 MHz is not assured at the slow corner. Scaled from this path, the slow corner needs a period of about 11.1 ns (90 MHz, an estimate).
+   * - hold, shift and capture
+     - -0.750 ns at the slow corner (7 and 6 endpoints) and -0.302 ns at the fast corner, from the ingest FIFO's Gray read pointer to the first stage of its synchronizer
+     - scan test is not assured on those endpoints. Func hold and the output hold of ``out_data`` and ``out_valid`` pass.
    * - electrical
-     - 228 pins over the slew limit (worst 3.85 ns at the ``tdo`` register) and 111 over the capacitance limit at the slow corner
+     - 117 pins over the slew limit at the slow corner (worst SRAM 3's ``A_ADDR[3]``, 4.66 ns against 0.60 ns) and 28 over the capacitance limit (buffers up to 557 fF against 300 fF)
      - timing on those nets lies outside the kit's characterised limits
-   * - routing, antenna, LVS, DRC
-     - 9 Metal5 shorts, 51 nets over the antenna ratio (worst 261.9 against 200), 4 LVS shorts, 16 density markers (run m3's back-end and density decks)
-     - the GDS of run m3 is not fit for tape-out
-   * - crossings
-     - 13 capture-mode crossings into ``smp_ready`` not listed
-     - none in func mode
-   * - netlist simulation
-     - the final netlist fails bench run ``scan_phase`` (``out_data`` reads 0x0019 after reset in test mode)
-     - what ``out_data`` shows in test mode right after reset is not yet settled
-   * - equivalence
-     - 80 of 7,625 registers not matched to the RTL (merged by synthesis)
-     - none known
-   * - scan group balance
-     - 1,195, 2,034, 1,873 and 1,751 flip-flops against 15%
-     - test time is set by group 1 (chains of 1,017)
-   * - memory test rules
-     - a start request loaded while ``rst_n`` is low survives the reset; soft reset during a run is not defined; ports are not held idle for a cycle around a ``BIST_EN`` change
-     - see Memory test
-   * - shift workload power
-     - not measured, because netlist simulation holds ``test_mode`` at 0
-     - shift power and IR unknown
-   * - run record
-     - no whole run with ``--record`` yet
+   * - clock pins and capture skew
+     - clock-pin slew 587 ps at the typical corner against 150 ps on 29 pins (the TAP's status synchronizer); capture-mode port registers 1.31 ns from the mean at the slow corner against 1.2 ns (``port_valid``)
+     - none in func mode. The ``smp_clk`` port skew passes at every corner.
+   * - clock insertion and skew
+     - ``core_clk`` insertion 3.590 ns and skew 1.149 ns at the slow corner (group 2 alone 0.866 ns), 1.774 ns and 0.697 ns at the fast corner, against 3.5 ns and 0.6 ns (``scripts/clock_report.py``)
+     - none at the pins beyond the figures of Port timing
+   * - antenna
+     - 8 nets over the antenna ratio after repair, worst 523.8 against 200 on Metal4
+     - the GDS of run n3 is not fit for tape-out until they are repaired
+   * - top routing layer
+     - the sign-off counts 64 nets above Metal5, which are the signal pads' own TopMetal2 bond pads. No signal wire lies above Metal5 (``scripts/top_layer_check.py``).
      - none
+   * - scan group balance
+     - 1,209, 2,036, 1,929 and 1,811 flip-flops against 15% (design review D13)
+     - test time is set by group 1 (chains of 1,018), about 16% longer than with balanced groups
