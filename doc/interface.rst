@@ -541,6 +541,6 @@ Requests that meet
    * - ``trst_n`` during sample or output transfers
      - No effect on either port, unless the part was in test mode.
    * - SCAN_MODE loaded while blocks are in flight
-     - The port clocks switch to the group clocks, except the ``smp_ready`` register's, which stays on smp_clk, and ``smp_valid`` becomes ``scan_en``, so all blocks in flight are lost. ``rst_n`` must be pulsed after test mode ends.
+     - The port clocks switch to the group clocks, the ``smp_ready`` register's included, and ``smp_valid`` becomes ``scan_en``, so all blocks in flight are lost. ``rst_n`` must be pulsed after test mode ends.
    * - EXTEST while blocks are coded
      - The output pads show the update stage, and coding goes on unseen. Beats sent meanwhile are lost to the receiver.

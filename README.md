@@ -103,7 +103,7 @@ what was run and what was not. The main ones, from run n3:
 - Electrical: 117 pins over the slew limit and 28 over capacitance at the slow corner; clock-pin
   slew of 587 ps on 29 pins at the typical corner; capture-mode port registers 1.31 ns from their
   mean against 1.2 ns.
-- Core clock skew 1.149 ns against 0.6 ns at the slow corner (insertion 3.590 ns, met); the
+- Core clock skew 1.149 ns against 0.6 ns at the slow corner and insertion 3.590 ns against 3.5 ns; the
   leaf balancing on global-route parasitics did not run to the end (run n2).
 - 8 nets over the antenna ratio.
 - The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
