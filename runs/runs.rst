@@ -237,3 +237,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; 8 antenna nets; DRC in the whole run
      - -
      - r11_closure_n1.rst
+   * - n3 netlist simulations
+     - 17c65dc
+     - TAP pass (fast); scan shift fail (fast); MBIST and slow corner not finished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r13_netlist_sims.rst
