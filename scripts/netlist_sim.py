@@ -82,7 +82,7 @@ def write_sdf(netlist_path, netlist, corner, spef_dir, out):
 
     env = dict(os.environ, SDF_LIBS=" ".join(map(str, libraries)), SDF_NETLIST=str(netlist_path),
                SDF_SDC=str(SDC), SDF_SPEF=str(spef or ""), SDF_OUT=str(out))
-    run(["sta", "-no_splash", "-threads", "2", "-exit", str(SDF_SCRIPT)], out.with_suffix(".log"), 3600, env, ROOT)
+    run(["sta", "-no_splash", "-threads", "1", "-exit", str(SDF_SCRIPT)], out.with_suffix(".log"), 3600, env, ROOT)
     if not out.is_file() or out.stat().st_size == 0:
         raise NetlistError(f"OpenSTA wrote no SDF, see {out.with_suffix('.log')}")
     return note
@@ -121,12 +121,14 @@ def merge(old, new, pick):
 
 
 def read_sdf(path, pick):
-    """Cell path delays per instance and interconnect delays per load pin, one value per edge."""
+    """Cell path delays per instance, and per load pin its interconnect delay and hold times."""
     cells = {}
     wires = {}
+    holds = {}
     celltype = instance = None
     interconnect = re.compile(r"\(INTERCONNECT (\S+) (\S+) (.*)")
     iopath = re.compile(r"\(IOPATH (\((?:posedge|negedge) \S+\)|\S+) (\S+) (.*)")
+    hold = re.compile(r"\(HOLD \((posedge|negedge) ([^()\s]+)\) \((?:posedge|negedge) [^()\s]+\) (.*)")
     with open(path) as handle:
         for line in handle:
             text = line.strip()
@@ -145,6 +147,14 @@ def read_sdf(path, pick):
                 key = (source, re.sub(r"\[\d+\]$", "", load))
                 paths = cells[instance][1]
                 paths[key] = merge(paths.get(key), sdf_values(values, pick), pick)
+            elif text.startswith("(HOLD ("):
+                match = hold.match(text)
+                if match:
+                    edge, pin, values = match.groups()
+                    known = [value for value in sdf_values(values, max) if value is not None]
+                    if known:
+                        edges = holds.setdefault((instance, pin), {})
+                        edges[edge] = max(known + [edges.get(edge, known[0])])
 
     # The SRAM wrappers drive the BIST clock from the functional clock net, and the macros'
     # Liberty has no arc from it, so the read arc of the BIST clock takes the functional one.
@@ -153,7 +163,7 @@ def read_sdf(path, pick):
             for port in "AB":
                 if (f"{port}_CLK", f"{port}_DOUT") in paths:
                     paths.setdefault((f"{port}_BIST_CLK", f"{port}_DOUT"), paths[(f"{port}_CLK", f"{port}_DOUT")])
-    return cells, wires
+    return cells, wires, holds
 
 
 # simulation netlist
@@ -162,11 +172,22 @@ def identifier(name):
     return re.sub(r"\W", "_", name)
 
 
-def format_delay(values):
+def pin_delay(wire, hold):
+    """Rise and fall delay in front of a load pin: its interconnect, and a negative hold time.
+
+    Icarus evaluates no timing checks and samples a flop's data at its clock pin, while the kit's
+    flops have negative hold times. Delaying each data pin by its negative hold moves the model's
+    sample to the end of the cell's hold window, so a hop that breaks hold in the cell breaks in
+    the model and no other does. Setup is then held only to the end of that window.
+    """
+    values = wire[1] if wire else [0.0, 0.0]
     known = [value for value in values if value is not None]
     rise = values[0] if values[0] is not None else max(known)
     fall = values[1] if len(values) > 1 and values[1] is not None else rise
-    return f"#({rise:.4f}, {fall:.4f})"
+    hold = hold or {}
+    rise += max(0.0, -hold.get("posedge", 0.0))
+    fall += max(0.0, -hold.get("negedge", 0.0))
+    return rise, fall
 
 
 class SimNetlist:
@@ -178,9 +199,10 @@ class SimNetlist:
     a delayed assignment in front of the pin.
     """
 
-    def __init__(self, netlist, wires):
+    def __init__(self, netlist, wires, holds):
         self.netlist = netlist
         self.wires = wires
+        self.holds = holds
         self.names = {}
         taken = {}
         for instance in netlist.instances:
@@ -257,16 +279,15 @@ class SimNetlist:
         for instance in members:
             _, connections = self.netlist.instances[instance]
             for pin, bit in connections.items():
-                entry = self.wires.get((instance, pin))
                 net = self.netlist.net(bit)
-                if entry is None or net.startswith("1'b"):
+                if net.startswith("1'b"):
                     continue
-                values = entry[1]
-                if max(value or 0.0 for value in values) < 0.0005:
+                rise, fall = pin_delay(self.wires.get((instance, pin)), self.holds.get((instance, pin)))
+                if max(rise, fall) < 0.0005:
                     continue
                 name = f"d{len(delayed)}"
                 lines.append(f"  wire {name};")
-                lines.append(f"  assign {format_delay(values)} {name} = {local(net)};")
+                lines.append(f"  assign #({rise:.4f}, {fall:.4f}) {name} = {local(net)};")
                 delayed[(instance, pin)] = name
         return delayed
 
@@ -465,19 +486,20 @@ def prepare(args, work):
     note_file = corner_work / "annotation.txt"
 
     if args.corner:
-        wires = {}
         if not (stamp.is_file() and stamp.read_text() == fingerprint and sim_netlist.is_file() and cell_sdf.is_file()):
             sdf = corner_work / "hte_chip.sdf"
             note = write_sdf(path, netlist, args.corner, spef, sdf)
-            cells, wires = read_sdf(sdf, CORNERS[args.corner][3])
-            sim = SimNetlist(netlist, wires)
+            cells, wires, holds = read_sdf(sdf, CORNERS[args.corner][3])
+            sim = SimNetlist(netlist, wires, holds)
             sim.write(sim_netlist)
             sim.write_sdf(cells, cell_sdf)
-            note_file.write_text(f"{args.corner} corner, {note}, {len(cells)} cells, {len(wires)} interconnects\n")
+            windows = sum(1 for edges in holds.values() if min(edges.values()) < 0.0)
+            note_file.write_text(f"{args.corner} corner, {note}, {len(cells)} cells, {len(wires)} interconnects, "
+                                 f"{windows} data pins with a negative hold\n")
             stamp.write_text(fingerprint)
-        sim = SimNetlist(netlist, wires)
+        sim = SimNetlist(netlist, {}, {})
     else:
-        sim = SimNetlist(netlist, {})
+        sim = SimNetlist(netlist, {}, {})
         sim.write(sim_netlist)
         note_file.write_text("zero-delay, not back-annotated\n")
     return netlist, chains, macros, sim, sim_netlist, cell_sdf, note_file.read_text().strip()
