@@ -24,3 +24,28 @@ SPEF of each corner (64,829 cells, 159,080 interconnects).
   The sign-off's shift hold at the fast corner misses by 0.302 ns on 10 endpoints.
 * Memory BIST with fault injection, and every slow-corner run: make stopped on the scan failure
   before they finished, so they were not run to a verdict in this session.
+
+The n3 runs above used the script of commit 2fe8053. The correction of commit 3289bc8, which
+delays each flop data pin by its negative hold time from the SDF (Icarus ignores negative hold
+times), came after them, so n3's scan failure may partly be that gap; they were not repeated.
+
+On run m3's final netlist, with 3289bc8 (``make -j 2 netlist-sims``, 75 min):
+
+============================================  ==================  ==================
+bench                                         slow                fast
+============================================  ==================  ==================
+scan, inputs 4.0 ns after the edge            pass (17,555 bits,  fail (chain 4,
+                                              6,853 captured)     750 bits)
+scan, inputs 0.0 ns after the edge            fail (six chains)   fail (seven chains)
+MBIST clean                                   fail (BIST_DIN      pass
+                                              setup of run m3)
+MBIST, fault injected into MagSgn h1          fail bits 000100011 pass, 000100000
+TAP                                           pass                pass
+============================================  ==================  ==================
+
+Chain 4 at the fast corner breaks at the hop from ``g_sram[2].bist_fail`` into
+``u_ingest.u_fifo.memory[3][12]``, run m3's worst shift hold. With the inputs at 0.0 ns the first
+flip-flops take the new bit: the interface lets a scan input change 0.0 ns after its group's
+pad edge, while the shift constraints time it from the group clock at the gate output, 1 to 2 ns
+later. That gap between the constraints and the interface reference is open. The MBIST register
+holds one fail bit per SRAM and no failing address, so the bench checks the bit's position.
