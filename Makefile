@@ -49,8 +49,8 @@ cases:
 synth floorplan place cts:
 	$(ORFS) $@
 
-# global routing keeps FastRoute's Metal5 overflow over the turned SRAMs for the detailed
-# router to settle (flow/scripts/global_route_stage.tcl)
+# global routing and repair (flow/scripts/global_route_stage.tcl), then the guide session that
+# routes across the turned SRAMs (flow/scripts/guide_lefs.py, macro_guides.tcl, load_guides.tcl)
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb:
@@ -59,6 +59,10 @@ $(RESULTS)/5_route.odb:
 	cp $(RESULTS)/4_2_port_hold.odb $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(RESULTS)/5_1_grt.odb
+	python3 flow/scripts/guide_lefs.py build/orfs/objects/ihp-sg13g2/hte_chip/base/guide_lef \
+	  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lef/$(macro).lef)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/macro_guides.tcl RUN_LOG_NAME_STEM=5_1_macro_guides
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/load_guides.tcl RUN_LOG_NAME_STEM=5_1_load_guides
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds

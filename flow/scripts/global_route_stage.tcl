@@ -6,6 +6,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# The worst paths on global-route parasitics, into the stage's log.
+proc hte_grt_report {label} {
+  puts "global_route_stage: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -59,13 +68,40 @@ unset_path_exceptions -to [get_clocks out_clk]
 # unbuffered scan enable net of 6,855 pins; it is buffered since run m.)
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 30
 check_placement -verbose
+
+# A second round of repair on the route as it now stands. Run n3 left this stage at -0.95 ns of
+# setup, after the hold buffers, the scan hold buffers, 204 jumpers and 441 diodes had come in
+# behind the first round, and no repair saw their routes: its sign-off found -2.67 ns at SRAM 3's
+# address pins, where a hold buffer drove a 2.6 mm detour of 536 fF with 4.66 ns of slew
+# (runs/r14_closure_n4.rst). This round repairs slew and capacitance, then setup, then hold, on
+# the parasitics of the route that goes on to the detailed router.
+set_propagated_clock [all_clocks]
+set_false_path -to [get_clocks out_clk]
+estimate_parasitics -global_routing
+hte_grt_report "before the second round"
+repair_design_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+hte_scan_hold_repair
+read_sdc $::env(HTE_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -to [get_clocks out_clk]
+estimate_parasitics -global_routing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+unset_path_exceptions -to [get_clocks out_clk]
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 30
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+hte_grt_report "at the end of the stage"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# for the guide session, macro_guides.tcl
+write_def $::env(RESULTS_DIR)/5_1_grt.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
