@@ -29,6 +29,38 @@ proc hte_gate_roots_beside_gates {} {
   utl::info FLW 935 "clock_balance: $moved gate root buffers moved beside their gates"
 }
 
+# The same for the test clock muxes, which pass the port domains' clocks in the functional mode
+# and their groups' clocks in test mode. In run n3 the ingest's mux2_1 stood beside the smp_clk
+# pad and drove its two root buffers 1.3 mm away at the sinks' centre (177 fF, 1.12 ns of slew,
+# 0.90 ns at the slow corner): in capture mode the ingest's port registers came 1.31 ns after
+# the mean of the port registers against 1.2 ns, and its synchronizer inputs 0.75 ns short of
+# hold. The buffers move beside their mux and drive the long wire themselves.
+proc hte_mux_roots_beside_muxes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set muxes 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_core.u_clkrst.u_*_clock_mux*.u_cell" [$inst getName]]} {
+      continue
+    }
+    incr muxes
+    lassign [$inst getLocation] x y
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![string match "sg13g2_buf_*" [[$load getMaster] getName]]} {
+        continue
+      }
+      $load setLocation $x $y
+      $load setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {$muxes == 0} {
+    utl::error FLW 960 "clock_balance: no test clock mux found"
+  }
+  utl::info FLW 961 "clock_balance: $moved root buffers moved beside $muxes test clock muxes"
+}
+
 # Balancing of the core clock's branches.
 #
 # The tree builder balances each clock gate's tree on its own, not the gated trees against

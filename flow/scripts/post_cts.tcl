@@ -42,6 +42,7 @@ utl::info FLW 941 "[llength $pad_buffers] tree buffers taken off the smp_clk pad
 
 source $::env(HTE_FLOW)/scripts/clock_balance.tcl
 hte_gate_roots_beside_gates
+hte_mux_roots_beside_muxes
 hte_split_clock_fanout
 hte_balance_core_clock
 hte_balance_smp_ports

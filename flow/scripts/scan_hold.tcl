@@ -38,7 +38,7 @@ proc hte_scan_hold_repair {} {
     lappend other_endpoints $pin
   }
   if {$sync_inputs == 0} {
-    utl::error FLW 943 "scan hold repair: no FIFO synchronizer first stage found"
+    utl::error FLW 962 "scan hold repair: no FIFO synchronizer first stage found"
   }
   # The chain heads' scan inputs are timed as the tester drives them: 0.0 ns after the edge at
   # the core_clk pad (interface reference, scan test), into the group clock behind its gate.
