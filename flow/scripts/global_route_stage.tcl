@@ -61,20 +61,13 @@ detailed_placement
 global_route -end_incremental
 unset_path_exceptions -to [get_clocks out_clk]
 
-# Antennas are repaired here, on the global route, so that the detailed router routes the
-# diodes with everything else. Repaired after the detailed route instead (the flow's default),
-# the diodes and their reroutes took run m from 4 router markers to 151 (150 shorts) over the
-# further rounds of ten iterations. (In run p this repair had not finished one iteration in 20 minutes: the
-# unbuffered scan enable net of 6,855 pins; it is buffered since run m.)
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 30
-check_placement -verbose
-
 # A second round of repair on the route as it now stands. Run n3 left this stage at -0.95 ns of
-# setup, after the hold buffers, the scan hold buffers, 204 jumpers and 441 diodes had come in
-# behind the first round, and no repair saw their routes: its sign-off found -2.67 ns at SRAM 3's
-# address pins, where a hold buffer drove a 2.6 mm detour of 536 fF with 4.66 ns of slew
-# (runs/r14_closure_n4.rst). This round repairs slew and capacitance, then setup, then hold, on
-# the parasitics of the route that goes on to the detailed router.
+# setup, after the hold buffers and the scan hold buffers had come in behind the first round and
+# no repair saw their routes: its sign-off found -2.67 ns at SRAM 3's address pins, where a hold
+# buffer drove a 2.6 mm detour of 536 fF with 4.66 ns of slew (runs/r14_closure_n4.rst). This
+# round repairs slew and capacitance, then setup, then hold, on the parasitics of the route that
+# goes on to the detailed router. It comes before the antenna repair: after it, repair_design
+# stopped on inconsistent parasitics (EST-0104, first attempt of run n4).
 set_propagated_clock [all_clocks]
 set_false_path -to [get_clocks out_clk]
 estimate_parasitics -global_routing
@@ -92,8 +85,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 unset_path_exceptions -to [get_clocks out_clk]
+
+# Antennas are repaired here, on the global route, so that the detailed router routes the
+# diodes with everything else. Repaired after the detailed route instead (the flow's default),
+# the diodes and their reroutes took run m from 4 router markers to 151 (150 shorts) over the
+# further rounds of ten iterations. (In run p this repair had not finished one iteration in 20 minutes: the
+# unbuffered scan enable net of 6,855 pins; it is buffered since run m.)
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 30
 check_placement -verbose
+
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 set_propagated_clock [all_clocks]
