@@ -27,19 +27,20 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_false_path -hold -to [unselected_scan_inputs 0]
 }
 
-# The scan inputs' paths into SCD pins are cut in this mode, setup too: scan_en is held low, so
-# each flop's own mux ignores SCD (at sign-off, unselected_scan_inputs reads SCE at 0 on every
-# scan flop). Shift mode times these paths from the pad edge, and the hold delay that they need
-# there would otherwise break this mode's 8 ns bound between smp_clk and the core, which is for
-# the port's functional paths (run n4's global route stage read -0.27 ns on a chain head). The
-# flow reads this file before the scan flops exist, so there the SCD pins are found by name.
+# The scan inputs' paths into SCD pins get a bound of their own: scan_en is held low, so each
+# flop's own mux ignores SCD (at sign-off, unselected_scan_inputs reads SCE at 0 on every scan
+# flop), and shift mode times these paths from the pad edge. The hold delay that they need there,
+# up to about 3 ns at the slow corner, met this mode's 8 ns bound between smp_clk and the core,
+# which is for the port's functional paths (run n4's global route stage read -0.27 ns on a chain
+# head). The flow reads this file before the scan flops exist, so there the SCD pins are found
+# by name.
 set scan_in_ports [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4] smp_data[5] smp_data[6] smp_data[7]}]
 if {[info exists ::SIGNOFF_MODE]} {
-  set_false_path -setup -from $scan_in_ports -to [unselected_scan_inputs 0]
+  set_max_delay 12.0 -ignore_clock_latency -from $scan_in_ports -to [unselected_scan_inputs 0]
 } else {
   set scan_data_pins [get_pins -quiet -hierarchical */SCD]
   if {[llength $scan_data_pins] > 0} {
-    set_false_path -setup -from $scan_in_ports -to $scan_data_pins
+    set_max_delay 12.0 -ignore_clock_latency -from $scan_in_ports -to $scan_data_pins
   }
 }
 

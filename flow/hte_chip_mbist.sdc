@@ -27,12 +27,13 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_false_path -hold -to [unselected_scan_inputs 0]
 }
 
-# The scan inputs' paths into SCD pins are cut here, setup too, for the reason given in the
+# The scan inputs' paths into SCD pins get a bound of their own, for the reason given in the
 # functional mode's constraints: scan_en is held low (unselected_scan_inputs reads SCE at 0 on
-# every scan flop), and their shift-mode hold delay would break the 8 ns bound between smp_clk
+# every scan flop), and their shift-mode hold delay would meet the 8 ns bound between smp_clk
 # and the core, which is for the port's functional paths.
 if {[info exists ::SIGNOFF_MODE]} {
-  set_false_path -setup -from [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4] smp_data[5] smp_data[6] smp_data[7]}] \
+  set_max_delay 12.0 -ignore_clock_latency \
+    -from [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4] smp_data[5] smp_data[6] smp_data[7]}] \
     -to [unselected_scan_inputs 0]
 }
 

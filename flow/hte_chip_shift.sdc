@@ -42,19 +42,21 @@ set_false_path -from $scan_inputs -to [unselected_scan_inputs 1]
 set_disable_timing -from A0 -to X [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]
 
 # scan chains, two per group on smp_data[7:0] and out_data[7:0]
-# The tester times the scan pins from the edge at the core_clk pad: an input may change 0.0 to
-# 4.0 ns after a shift edge of its group, and an output is valid 4.5 ns before the group's next
-# one (interface reference, scan test). The group clocks are generated at their gates, so
-# without -source_latency_included the timer would launch the inputs at the gate output, one
-# group-clock latency (0.74 ns at the fast corner, about 2 ns at the slow one) after the pad
-# edge, and a chain head 0.72 ns short of hold at the fast corner read as met on run n3 (the
-# netlist simulation of runs/r13_netlist_sims.rst failed on it).
+# The tester drives a scan input 0.0 to 4.0 ns after a shift edge of its group at the core_clk
+# pad, and reads a scan output 4.5 ns before the group's next one (interface reference, scan
+# test). The inputs are timed from core_clk, the pad's own clock: the group clocks are generated
+# at their gates, and an input delay on one of them starts one group-clock latency after the pad
+# edge (0.74 ns at the fast corner, about 2 ns at the slow one), so that a chain head 0.72 ns
+# short of hold at the fast corner read as met on run n3, where the netlist simulation of
+# runs/r13_netlist_sims.rst failed on it. From core_clk the timer also takes the pad edge just
+# before the group's own for setup, which leaves 6 ns where the tester allows 36. The outputs
+# keep their group clock, whose next edge is 40 ns away.
 for {set chain 0} {$chain < 8} {incr chain} {
   set clock shift_clk[expr {$chain / 2}]
-  set_input_delay -clock $clock -max 4.0 -source_latency_included [get_ports smp_data[$chain]]
-  set_input_delay -clock $clock -min 0.0 -source_latency_included [get_ports smp_data[$chain]]
-  set_output_delay -clock $clock -max 4.5 -source_latency_included [get_ports out_data[$chain]]
-  set_output_delay -clock $clock -min 0.0 -source_latency_included [get_ports out_data[$chain]]
+  set_input_delay -clock core_clk -max 4.0 [get_ports smp_data[$chain]]
+  set_input_delay -clock core_clk -min 0.0 [get_ports smp_data[$chain]]
+  set_output_delay -clock $clock -max 4.5 [get_ports out_data[$chain]]
+  set_output_delay -clock $clock -min 0.0 [get_ports out_data[$chain]]
 }
 
 # remaining sample port pins, into group 2

@@ -1,0 +1,95 @@
+Closure runs n4 and n5: routes across the turned SRAMs
+=====================================================
+
+Run n3's sign-off (``r11_closure_n1.rst``) left setup at -2.672 ns, 117 pins over the slew limit,
+shift and capture hold at -0.750 ns, 587 ps of clock-pin slew on TCK leaves and 1.149 ns of core
+clock skew. This record traces most of them to one cause, detours of the global route round the
+turned SRAMs, and gives the runs that follow from it.
+
+The paths of run n3
+-------------------
+
+* Setup: the worst path ends at SRAM 3's ``A_ADDR[3]``. Its last cell is a hold buffer
+  (``dlygate4sd3_1``) at (938, 722) um, east of the macro, whose net reaches the pin on the
+  macro's west edge at (722, 824) through 2,646 um of wire, against 320 um between the two: the
+  route goes up to Metal5, east to x = 1,699 um, down Metal4 to the south port strip at
+  y = 395 um, west along it under the sample SRAMs, and north up the pair's channel. The net
+  carries 536 fF and its slew reaches 4.66 ns, which the macro's setup table extrapolates to
+  3.34 ns. The hold buffers on these paths are real: the kit's Liberty gives the 512x64 SRAM
+  0.85 ns of address hold and 1.05 ns of data hold at the slow corner, and a path of a few gates
+  from a register is shorter than that.
+* Of 70,877 routed nets, 148 are longer than their bounding box's half perimeter by over 500 um.
+  Nearly all of them join a cell just east of SRAM 3 or SRAM 1 (x = 935 to 960 um) to the H1 or
+  H0 pair's channel (x = 622 to 722 um), among them the address nets above, two leaf nets of
+  group 2's clock (the SRAM clock buffers' net, 2,175 um for a 364 um box) and three TCK leaf
+  nets (up to 2,685 um), whose slew gave the 587 ps at the TAP's status synchronizer.
+* Capture and shift hold: the ingest's test clock mux (``mux2_1``) stands beside the smp_clk pad
+  at (368, 363) um and drove its two root buffers at (1,291, 769) um, 1,338 um of wire with
+  177 fF and a 1.12 ns slew, 0.90 ns at the slow corner. In test mode that put the ingest's
+  port-side registers 1.6 ns after the core-side registers of group 2: the read pointer into its
+  synchronizer was 0.750 ns short of hold, and the capture-mode port registers 1.31 ns from
+  their mean against 1.2.
+* Scan inputs: with the group clock of shift mode generated at its gate, the timer launched
+  the scan inputs at the gate output, one group-clock latency after the pad edge. Timed from the
+  pad edge, as the interface reference states, the chain heads were 0.72 ns short of hold at the
+  fast corner on run n3 (a probe with ``set_input_delay -source_latency_included``, which the
+  sign-off does not accept in a mode's constraints), which the netlist simulations of
+  ``r13_netlist_sims.rst`` had shown.
+
+The global router's wall
+------------------------
+
+Global routing of run n3's tree database without congestion iterations (``global_route
+-congestion_iterations 0``) left 4,026 overflows, 3,658 of them in gcells of no capacity, in
+columns over the turned SRAMs: 297 in the column at x = 756 um over SRAM 3 and SRAM 1 (25
+gcells from y = 547 to 1,634 um) and 49 at x = 1,872 um over MagSgn 0. Nothing in the database
+lies in that column on Metal5. Experiments, each on the same database:
+
+=============================================  ==============  ==============================
+global route input                             overflow (0     after 50 congestion iterations
+                                               iterations)
+=============================================  ==============  ==============================
+as built                                       4,026           80 nets detoured by over 500
+                                                               um, 12 by over 1,000; detour
+                                                               sum 132,199 um
+the Metal5 straps over the SRAMs removed       column kept     not run
+SRAM abstracts without the Metal4 band         column gone     1 net over 500 um; detour sum
+                                                               8,950 um
+=============================================  ==============  ==============================
+
+Each SRAM abstract of the kit has a Metal4 obstruction band about 6 um wide across the whole
+macro near its pin edge (39.085 um in on the 1P SRAMs, 47.305 um on the row store), in pieces
+between the supply stripes. On the turned macros it stands north-south, and FastRoute reads
+no horizontal capacity in its gcell column, on Metal5 as well, so every net that must cross
+the macro from the core to its pin edge is routed round it; the congestion iterations that
+clear the overflow make the detours. Deleting the band from the masters of a database copy did
+not take (the copy kept the masters' shapes), so the band was tested with run-time copies of the
+abstracts, read with a DEF of the database.
+
+The guide session (``flow/scripts/guide_lefs.py``, ``macro_guides.tcl``, ``load_guides.tcl``)
+routes the global route stage's final netlist once more with run-time copies of the three
+abstracts that leave out only the band pieces, and puts its guides into ``5_1_grt.odb`` in place
+of the stage's own. The database, the detailed router and the sign-off keep the kit's
+abstracts, so the band still blocks Metal4 there. On run n3's global route database the
+session routed with no overflow in 12 s, 5.28 million um of wire against 5.44 million, and one
+net over 500 um of detour.
+
+Other changes
+-------------
+
+* ``global_route_stage.tcl``: a second round of design, setup and hold repair on the route that
+  goes on, before the antenna repair. Run n3 left the stage at -0.95 ns, and no repair had seen
+  the routes of its hold and scan hold buffers. The first attempt of n4 placed the round after
+  the antenna repair, where repair_design stopped on inconsistent parasitics (EST-0104).
+* ``scan_hold.tcl``: the FIFO synchronizers' first stages and the chain heads' scan inputs,
+  timed from the core_clk pad edge, are repaired with the scan hops.
+* ``hte_chip_shift.sdc``: the scan inputs timed from ``core_clk``, the pad's own clock, so that
+  they start at the pad edge. ``hte_chip_func.sdc`` and ``hte_chip_mbist.sdc``: the scan inputs'
+  paths into SCD pins get a 12 ns bound of their own (scan_en is held low there), since their
+  shift-mode hold delay met the 8 ns smp_clk bound (-0.27 ns in n4's global route stage). A false
+  path in its place failed the sign-off's crossings bound in an early run, and
+  ``-source_latency_included`` its constraint reader.
+* ``clock_balance.tcl`` (run n5 only): the test clock muxes' root buffers beside their muxes.
+
+Run n4 starts from run n3's tree database; run n5 rebuilds the tree from n3's placement with the
+mux change.
