@@ -116,10 +116,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # the rest is left to an ECO on the routed database (runs/r05_detailed_route.rst).
 export DETAILED_ROUTE_END_ITERATION = 10
 # Antennas are repaired on the global route (global_route_stage.tcl) with a 30% margin on the
-# ratio, and once more after the detailed route for what the estimate missed (43 nets in run n1).
-# In run m, rounds of repair after a congested route took it from 4 markers to 151; run n1's
-# route was clean.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# ratio, and after the detailed route for what the estimate missed (43 nets in run n1). In run
+# m, rounds of repair after a congested route took it from 4 markers to 151; the routes since
+# run n1 are clean, and one round left 8 nets over the ratio in runs n3 and n4 (41 before it),
+# so the detailed route stage runs up to three rounds.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # final report
 # The flow's own drop analysis stops with a segmentation fault on run n3's database; the
