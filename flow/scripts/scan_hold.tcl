@@ -19,11 +19,12 @@ proc hte_scan_hold_repair {} {
   set test_muxes [get_cells -hierarchical *u_clkrst.u_*_clock_mux*.u_cell]
   unset_disable_timing -from A1 -to X $test_muxes
   set_disable_timing -from A0 -to X $test_muxes
-  # The FIFO pointers' synchronizer first stages are repaired too. In test mode the port-side
-  # registers take group 2's clock through the test clock mux, 1.6 ns after the core-side
-  # registers of the same group, and run n3's sign-off found the ingest read pointer 0.75 ns
-  # short of hold into u_sync_rd in shift and capture mode at the slow corner. In the functional
-  # mode these inputs are crossings with an 8 ns bound, which a hold buffer does not approach.
+  # The synchronizers' first stages are repaired too. In test mode the port-side registers take
+  # group 2's clock through the test clock mux, 1.6 ns after the core-side registers of the same
+  # group, and run n3's sign-off found the ingest read pointer 0.75 ns short of hold into
+  # u_sync_rd in shift and capture mode at the slow corner (run n4: the ingest's request into
+  # u_sync_request, -0.52 ns). In the functional mode these inputs are crossings with bounds of
+  # 8 ns and more, which a hold buffer does not approach.
   set other_endpoints {}
   set sync_inputs 0
   foreach pin [all_registers -data_pins] {
@@ -31,14 +32,14 @@ proc hte_scan_hold_repair {} {
     if {[get_property $pin lib_pin_name] eq "SCD"} {
       continue
     }
-    if {[get_property $pin lib_pin_name] eq "D" && [string match "*u_fifo.u_sync_*.stage_1*" $name]} {
+    if {[get_property $pin lib_pin_name] eq "D" && [string match "*.u_sync_*.stage_1*" $name]} {
       incr sync_inputs
       continue
     }
     lappend other_endpoints $pin
   }
   if {$sync_inputs == 0} {
-    utl::error FLW 962 "scan hold repair: no FIFO synchronizer first stage found"
+    utl::error FLW 962 "scan hold repair: no synchronizer first stage found"
   }
   # The chain heads' scan inputs are timed as the tester drives them: 0.0 ns after the edge at
   # the core_clk pad (interface reference, scan test), into the group clock behind its gate.
