@@ -118,9 +118,10 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # Antennas are repaired on the global route (global_route_stage.tcl) with a 30% margin on the
 # ratio, and after the detailed route for what the estimate missed (43 nets in run n1). In run
 # m, rounds of repair after a congested route took it from 4 markers to 151; the routes since
-# run n1 are clean, and one round left 8 nets over the ratio in runs n3 and n4 (41 before it),
-# so the detailed route stage runs up to three rounds.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# run n1 are clean. One round took runs n3 to n5 from about 41 nets to 8; in run n6 (run n5's
+# global route, three rounds) the second round found the same 8 and changed nothing, so one
+# round stays.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # final report
 # The flow's own drop analysis stops with a segmentation fault on run n3's database; the
