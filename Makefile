@@ -155,7 +155,8 @@ signoff: gds
 own-checks:
 	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.odb --stitch-report $(REPORTS)/scan_chains.rpt
 	python3 scripts/xcheck_sim.py $(RESULTS)/6_final.odb
-	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --macros 9
+	python3 scripts/clock_report.py $(RESULTS)/6_final.odb --macros 9 \
+	  --spef-slow $(SPEF_DIR)/slow_1p08V_125C.spef --spef-fast $(SPEF_DIR)/fast_1p32V_m40C.spef
 	python3 scripts/utilization.py $(RESULTS)/2_floorplan.odb
 	openroad -python -no_splash -exit scripts/top_layer_check.py $(RESULTS)/6_final.odb
 
