@@ -34,13 +34,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 # which is for the port's functional paths (run n4's global route stage read -0.27 ns on a chain
 # head). The flow reads this file before the scan flops exist, so there the SCD pins are found
 # by name.
-set scan_in_ports [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4] smp_data[5] smp_data[6] smp_data[7]}]
+# The bound runs through the scan inputs' pads: one from the ports themselves made them
+# asynchronous inputs to the crossing check, and one from smp_clk matched no path.
+set scan_in_pads [get_pins {u_pads.u_pad_smp_data_0.u_cell/p2c u_pads.u_pad_smp_data_1.u_cell/p2c u_pads.u_pad_smp_data_2.u_cell/p2c u_pads.u_pad_smp_data_3.u_cell/p2c u_pads.u_pad_smp_data_4.u_cell/p2c u_pads.u_pad_smp_data_5.u_cell/p2c u_pads.u_pad_smp_data_6.u_cell/p2c u_pads.u_pad_smp_data_7.u_cell/p2c}]
 if {[info exists ::SIGNOFF_MODE]} {
-  set_max_delay 12.0 -ignore_clock_latency -from $scan_in_ports -to [unselected_scan_inputs 0]
+  set_max_delay 12.0 -ignore_clock_latency -through $scan_in_pads \
+    -to [unselected_scan_inputs 0]
 } else {
   set scan_data_pins [get_pins -quiet -hierarchical */SCD]
   if {[llength $scan_data_pins] > 0} {
-    set_max_delay 12.0 -ignore_clock_latency -from $scan_in_ports -to $scan_data_pins
+    set_max_delay 12.0 -ignore_clock_latency -through $scan_in_pads \
+      -to $scan_data_pins
   }
 }
 

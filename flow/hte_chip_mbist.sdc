@@ -33,7 +33,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 # and the core, which is for the port's functional paths.
 if {[info exists ::SIGNOFF_MODE]} {
   set_max_delay 12.0 -ignore_clock_latency \
-    -from [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4] smp_data[5] smp_data[6] smp_data[7]}] \
+    -through [get_pins {u_pads.u_pad_smp_data_0.u_cell/p2c u_pads.u_pad_smp_data_1.u_cell/p2c u_pads.u_pad_smp_data_2.u_cell/p2c u_pads.u_pad_smp_data_3.u_cell/p2c u_pads.u_pad_smp_data_4.u_cell/p2c u_pads.u_pad_smp_data_5.u_cell/p2c u_pads.u_pad_smp_data_6.u_cell/p2c u_pads.u_pad_smp_data_7.u_cell/p2c}] \
     -to [unselected_scan_inputs 0]
 }
 
