@@ -180,7 +180,8 @@ ir-maps:
 SIM_NETLIST ?= $(RESULTS)/6_final.v
 SIM_SPEF ?= build/signoff/hte_chip/parasitics
 SIM_CORNERS ?= slow fast
-NETLIST_SIM = python3 scripts/netlist_sim.py --netlist $(SIM_NETLIST) --spef-dir $(SIM_SPEF)
+SIM_WORK ?= build/netlist_sims
+NETLIST_SIM = python3 scripts/netlist_sim.py --netlist $(SIM_NETLIST) --spef-dir $(SIM_SPEF) --work $(SIM_WORK)
 
 netlist-sims: netlist-scan netlist-mbist netlist-tap
 
