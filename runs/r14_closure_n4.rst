@@ -92,4 +92,68 @@ Other changes
 * ``clock_balance.tcl`` (run n5 only): the test clock muxes' root buffers beside their muxes.
 
 Run n4 starts from run n3's tree database; run n5 rebuilds the tree from n3's placement with the
-mux change.
+mux change. Run n6 took n5's global route through the detailed route with three antenna rounds.
+Run n7 took n5's tree through the global route stage again with the synchronizers' first stages
+all repaired in test mode and the settled constraints (commit 3a1b221; the constraints of its
+global route stage were rewritten while runs n4 and n5 were in theirs).
+
+Results
+-------
+
+All figures are the sign-off's, at the slow corner in func mode unless named.
+
+====================================  ==================  ==================  ==================
+item                                  run n3              run n4              run n5
+====================================  ==================  ==================  ==================
+global route stage's guides           own (detoured)      guide session       guide session
+func setup, functional paths          -2.672 ns, 34       met                 met
+func setup, all                       -2.672 ns           -2.447 ns, 2        -2.124 ns, 2
+                                                          (scan input into    (the same)
+                                                          port_valid)
+shift hold, fast                      -0.302 ns, 10       -0.381 ns, 2        -0.162 ns, 2
+                                                          (chain heads)       (chain head)
+shift and capture hold, slow          -0.750 ns           -0.524 ns           met; capture fast
+                                                          (u_sync_request)    -0.093 ns
+func output hold, fast                met                 met                 -0.008 ns (out_data[15])
+pins over slew / capacitance, slow    117 / 28            24 / 0              9 / 0
+smp_clk port skew, func               met                 met                 0.544 ns against 0.5
+capture port skew, slow               1.31 ns             1.212 ns            met
+clock-pin slew, typical               587 ps, 29 pins     178 ps, tdo         177 ps, tdo
+antenna nets                          8                   8                   8
+router markers                        0                   0                   0
+DRC, LVS                              clean               not run             clean
+core clock insertion / skew, slow     3.590 / 1.149 ns    not run             3.394 / 0.980 ns
+core clock insertion / skew, fast     1.774 / 0.697 ns    not run             1.444 / 0.377 ns
+====================================  ==================  ==================  ==================
+
+Run n5's whole sign-off (with ``--record``, configuration of 4bcd750) ended in SIGNOFF FAIL with
+23 checks passed: crossings failed because the constraints of that commit bounded the scan inputs
+from their ports, which made them asynchronous inputs to the crossing check (fixed in 7a35580,
+which passes crossings, constrained, sdc and exceptions on n5's database). Its power was
+89.12 mW and its drop 0.497% on VDD and 0.408% on VSS. The clock figures are
+``scripts/clock_report.py`` on the sign-off's SPEF: the four ungated registers (the scan phase
+counter and the core reset synchronizer) sit at 3.24 to 3.39 ns, behind the delay cells that the
+tree stage's balancing gave them against branches that were 3.7 ns long on placement estimates
+and came out 2.8 to 3.1 ns long once routed; without them the skew is 0.648 ns.
+
+* The setup miss of n4 and n5 is the chain head ``port_valid`` (chain 4, group 2): its scan input
+  carries eleven delay cells, 8.7 ns at the slow corner, against the 12 ns bound of the func
+  constraints and the 10 ns pad period of shift mode. Five came in the first round of the
+  global route stage and six in the second, while that stage read constraints that left the
+  path without a setup check (the false path of 8419ac8); with the bound in place (run n7) the
+  hold repair stops short of it.
+* In run n6 the second antenna round found the same 8 nets as the first and changed nothing,
+  and the run was stopped in the third; the flow keeps one round.
+* The smp_clk port skew of n5 comes from the mux change: the ingest's branch now starts beside
+  its mux, so the tree stage's west-east balance, made on placement estimates, left the
+  egress's registers 0.54 ns after the mean once routed (run n4, without the change: met).
+
+Netlist simulations on run n5
+-----------------------------
+
+``make -j 3 netlist-sims`` on n5's final netlist with SDF from its sign-off SPEF (64,695 cells,
+158,946 interconnects, 21,099 data pins with a negative hold) passed at both corners: the TAP
+(IDCODE, BYPASS, SAMPLE/PRELOAD, EXTEST over every boundary cell, SCAN_MODE and MBIST entry),
+scan shift with the inputs 4.0 ns and 0.0 ns after their pad edge (eight chains, 17,447 shifted
+bits and 6,985 captured flops checked each time, no error), and MBIST (clean run fail bits
+000000000; with a fault injected into MagSgn 1's model, 000100000, that SRAM's bit alone).

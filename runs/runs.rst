@@ -247,3 +247,43 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r13_netlist_sims.rst
+   * - n4
+     - 4b6f51e (from n3's tree database)
+     - global route with the guide session to sealed GDS; timing, electrical, clock, antenna and routing checks of the sign-off
+     - -2.447 (a chain head's scan input, port_valid; functional paths met)
+     - -4.13
+     - shift and capture -0.524 (slow, u_sync_request)
+     - 0
+     - 0 router markers; 8 antenna nets; DRC not run
+     - -
+     - r14_closure_n4.rst
+   * - n5
+     - 4b6f51e (tree rebuilt from n3's placement)
+     - tree to sealed GDS, whole sign-off with --record (configuration of 4bcd750)
+     - -2.124 (port_valid's scan input; functional paths met)
+     - -3.80
+     - shift -0.162 (fast, a chain head), capture -0.093 (fast), output hold -0.008 (fast)
+     - 0
+     - 0 router markers; 8 antenna nets; DRC and LVS clean
+     - 1,070,549
+     - r14_closure_n4.rst
+   * - n6
+     - 44ac2ce (n5's global route)
+     - detailed route with three antenna rounds; stopped in the third
+     - -
+     - -
+     - -
+     - 0
+     - 8 antenna nets after the second round as after the first
+     - -
+     - r14_closure_n4.rst
+   * - n5 netlist simulations
+     - 7a35580
+     - TAP, scan shift (inputs early and late) and MBIST with an injected fault, SDF of both corners
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_closure_n4.rst
