@@ -148,6 +148,36 @@ and came out 2.8 to 3.1 ns long once routed; without them the skew is 0.648 ns.
   its mux, so the tree stage's west-east balance, made on placement estimates, left the
   egress's registers 0.54 ns after the mean once routed (run n4, without the change: met).
 
+Run n7, the closing run
+-----------------------
+
+Run n7 (flow of 3a1b221 from n5's tree database; detailed route with one antenna round, stages
+of de72dc4) ran the whole sign-off with ``--record`` on the configuration of 7a35580
+(``runs/signoff_n7.txt``, ``runs/signoff.csv``): SIGNOFF OPEN with 24 checks passed and routing,
+antenna, slack, clocks and electrical open, each under its row in ``signoff/pending``.
+
+* Setup is met in every mode and at every corner, worst +0.240 ns (func, slow). The chain head
+  ``port_valid`` carries no more delay than its bound allows.
+* Hold: capture hold is met (the ingest's request synchronizer now repaired with the others).
+  Left: shift hold -0.160 ns at the fast corner and -0.076 ns at the typical corner at the chain
+  head ``out_words[26]`` (scan input ``smp_data[2]``), which the global route stage repaired to
+  +0.15 ns on its own estimate, while the routed clock to it came about 0.3 ns later; and the
+  output hold of ``out_data[15]``, -0.008 ns at the fast corner (func and MBIST).
+* Electrical: 21 pins over the slew limit at the slow corner (worst 2.993 ns against 2.507 on a
+  placement buffer's net that carries antenna diodes) and one over capacitance (308 fF).
+* Clocks: smp_clk port skew 0.546 ns against 0.5 at the slow corner in func and MBIST (as n5);
+  clock-pin slew 177 ps on three TCK pins at the typical corner (the tdo register). Core clock
+  (``scripts/clock_report.py`` on the sign-off SPEF): insertion 3.398 ns slow and 1.445 ns fast,
+  met; skew 0.985 ns slow (0.640 ns among the four groups), 0.378 ns fast; hold buffers 3.31% of
+  the cell area.
+* 11 nets over the antenna ratio (worst 487 on Metal2).
+* DRC (main and density decks) and LVS clean; power 89.10 mW with a drop of 0.495% on VDD and
+  0.408% on VSS; the shift workload (``make shift-power``) 50.78 mW, 0.249% and 0.205%.
+* Own scripts: ``scan_shift_sim.py`` (8 chains, 6,985 flops, 25,719 bits) and ``xcheck_sim.py``
+  pass, ``utilization.py`` gives 52.32%, ``top_layer_check.py`` passes, ``clock_report.py``
+  fails on the skew above.
+* ``make views`` on n7 passes its check (218 port figures per corner within 0.10 ps).
+
 Netlist simulations on run n5
 -----------------------------
 

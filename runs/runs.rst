@@ -287,3 +287,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r14_closure_n4.rst
+   * - n7
+     - 3a1b221, de72dc4 (from n5's tree database)
+     - global route to sealed GDS, whole sign-off with --record (configuration of 7a35580); release 1.0
+     - +0.240 (every mode and corner met)
+     - 0
+     - shift -0.160 (fast, a chain head); output hold -0.008 (fast)
+     - 0
+     - 0 router markers; 11 antenna nets; DRC and LVS clean
+     - 1,070,883
+     - r14_closure_n4.rst

@@ -8,43 +8,58 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run n3](runs/layout.png)
+![routed layout, run n7](runs/layout.png)
 
-**Status: not signed off.** Run n3 rebuilt the part from the checkout (flow of commit 855ef4b,
-final stage of 7ef31c4) through synthesis, placement, the clock tree, routing, fill, the GDS
-with its seal ring and fill, and the whole sign-off with `--record` (configuration of commit
-c08154b): SIGNOFF FAIL with 23 checks passed (`runs/signoff_n3.txt`, `runs/signoff.csv`); slack,
-clocks, electrical, antenna and the top-layer limit are open. Every item that the sign-off or the
-project's own scripts still fail stands in
-`signoff/pending` with its figure (see [Open items](#open-items)). The RTL changed after the freeze
-at 55c296c for the reasons named in `doc/design_review.rst` (D16 to D19 and the MBIST bus
-registers of run m3's report). The floorplan is in `runs/floorplan.png`.
+**Status: not signed off.** Release 1.0 (below) is run n7, the closing routed database: the flow
+of commit 3a1b221 from the tree stage of run n5 (commit 4b6f51e; synthesis and placement of run
+n3, commit 855ef4b), through the global route stage, the guide session, the detailed route, fill
+and the sealed GDS, and the whole sign-off with `--record` on the configuration of commit
+7a35580: SIGNOFF OPEN with 24 checks passed: every setup check is met in every mode and at every corner
+(worst +0.240 ns), DRC and LVS are clean, and slack (three hold misses of at most 0.16 ns),
+electrical, clocks, antenna and the top-layer limit stay open (`runs/signoff_n7.txt`, `runs/signoff.csv`). Every item that the sign-off or
+the project's own scripts still fail stands in `signoff/pending` with its figure (see
+[Open items](#open-items)). The RTL changed after the freeze at 55c296c for the reasons named in
+`doc/design_review.rst`. The floorplan is in `runs/floorplan.png`.
+
+## Release 1.0
+
+Release 1.0 is the view set of run n7, built by `make views` from its final database (GDS with
+seal ring and fill, LEF, Liberty at the slow, typical and fast corners, the netlist with and
+without supply pins, SPEF per corner, the SDC of each mode; `scripts/check_views.py` passes with
+218 port figures per corner within 0.10 ps), with the pad map of `doc/pad_map.rst` and the
+integration notes of `doc/integration.rst`. It is **not signed off**: the closure issue's
+attempts (runs m3, n1, n3, and n4 to n7, records r07 to r14) left the misses listed under open
+items, and `signoff run --release` runs only on SIGNOFF PASS, so it was not run. Release 1.0 is
+run n7: flow of commit 3a1b221, sign-off configuration of commit 7a35580, recorded in
+`runs/signoff.csv` and `runs/signoff_n7.txt`.
 
 ## Targets and results
 
 Figures are at the slow corner in func mode with sign-off parasitics and 5% OCV unless a row
-says otherwise. Records: `runs/r10_routing_resource.rst`, `runs/r11_closure_n1.rst`.
+says otherwise, and come from run n7 unless another run is named. Records:
+`runs/r14_closure_n4.rst` (runs n4 to n7), `runs/r11_closure_n1.rst` (n1, n3).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns) | setup -2.672 ns on 34 endpoints (sample buffer address select to SRAM 3's A_ADDR); run n1: -0.431 ns on 17 | sign-off, runs n3 and n1 |
-| hold, every mode | no violation | func and output hold met; shift and capture -0.750 ns on the ingest FIFO's pointer synchronizer (7 and 6 endpoints) | sign-off, run n3 |
-| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | met at every corner | sign-off, runs n1 and n3 |
-| block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload, run n3's sign-off |
+| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner (run n3: -2.672 ns) | sign-off slack |
+| hold, every mode | no violation | func, capture and MBIST hold met; shift hold -0.160 ns at the fast corner and -0.076 ns typical at one chain head (``out_words[26]``); func and MBIST output hold -0.008 ns at ``out_data[15]``, fast | sign-off slack |
+| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.546 ns at the slow corner in func and MBIST (run n4: met), met at the typical and fast corners | sign-off slack and clocks |
+| block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload |
 | ingest stalls in the sustained run | 0 | 0 | bench run workload |
-| cells | about 30,000, ceiling 60,000 | 51,656 logic cells (LANES = 1); 69,912 placed in run n1 | sign-off size, runs/r01_lanes_count.rst |
+| cells | about 30,000, ceiling 60,000 | 51,887 logic cells (LANES = 1), buffers and ties aside | sign-off size |
 | outline | die at most 7,001,400 um2 | 7,001,316 um2 (2,646 um square) | sign-off goals |
-| core utilization | 52% | 52.3% at the floorplan | scripts/utilization.py, run n3 |
-| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; 99.41% lines, 99.28% branches; 29 of 30, 20 of 20 | sign-off, run n3 and commit df139df |
-| scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; shift simulation through all chains passes; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py, run n3 |
-| no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py, run n3 |
-| clock insertion, skew | 3.5 ns, 0.6 ns | slow 3.590 ns and 1.149 ns, fast 1.774 and 0.697 ns (run n1: 3.201/0.764 and 1.530/0.452) | scripts/clock_report.py, runs n3 and n1 |
-| hold buffers | under 10% of cell area | 3.58% | scripts/clock_report.py, run n3 |
-| power and static IR drop | 1.6% at each workload's power | func 89.66 mW, drop 0.57% VDD, 0.41% VSS; shift workload in SCAN_MODE 51.12 mW, drop 0.27% VDD, 0.21% VSS (maps in runs/img) | sign-off power and ir, run n3 |
-| global routing | no overflow | 0 (run m3: 1,030) | runs n1 and n3 |
-| detailed routing | no marker | 0 router markers; 8 nets over the antenna ratio (run m3: 9 shorts, 51 nets) | sign-off routing and antenna, run n3 |
-| signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py, run n3 |
-| LVS, DRC | clean | LVS clean; DRC clean (main and density decks; the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off, run n3 |
+| core utilization | 52% | 52.3% at the floorplan | scripts/utilization.py |
+| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; 99.4% lines, 99.3% branches; 29 of 30, 20 of 20 | sign-off |
+| scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
+| netlist simulations | scan, MBIST, TAP on the final netlist | pass at the slow and fast corners with SDF from the sign-off SPEF (run n7; run n5 likewise) | make netlist-sims, runs/r14_closure_n4.rst |
+| no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.398 ns slow, 1.445 ns fast (met); skew 0.985 ns slow (0.640 among the four groups), 0.378 ns fast | scripts/clock_report.py on sign-off SPEF |
+| hold buffers | under 10% of cell area | 3.31% | scripts/clock_report.py |
+| power and static IR drop | 1.6% at each workload's power | func 89.10 mW, drop 0.495% VDD, 0.408% VSS (maps `runs/img/n7_ir_*.png`); shift workload in SCAN_MODE 50.78 mW, drop 0.249% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
+| global routing | no overflow | 0, and the guide session 0 | runs n4 to n7 |
+| detailed routing | no marker | 0 router markers; 11 nets over the antenna ratio | sign-off routing and antenna |
+| signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py |
+| LVS, DRC | clean | LVS clean (432,236 instances, 71,605 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The shift
 workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
@@ -93,23 +108,29 @@ sessions.
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure, and each record under `runs/` says
-what was run and what was not. The main ones, from run n3:
+what was run and what was not. From run n7:
 
-- Setup at the slow corner: -2.672 ns into SRAM 3's address pins, whose net reaches 4.66 ns of
-  slew, after the global route stage's hold repair with a 0.15 ns margin (run n1, without it:
-  -0.431 ns in the lane front).
-- Hold in shift and capture mode: -0.750 ns from the ingest FIFO's Gray read pointer to its
-  synchronizer's first stage, whose port-domain clock comes through the test clock mux.
-- Electrical: 117 pins over the slew limit and 28 over capacitance at the slow corner; clock-pin
-  slew of 587 ps on 29 pins at the typical corner; capture-mode port registers 1.31 ns from their
-  mean against 1.2 ns.
-- Core clock skew 1.149 ns against 0.6 ns at the slow corner and insertion 3.590 ns against 3.5 ns; the
-  leaf balancing on global-route parasitics did not run to the end (run n2).
-- 8 nets over the antenna ratio.
+- Hold: shift hold -0.160 ns at the fast corner and -0.076 ns at the typical one at one chain
+  head (``smp_data[2]`` into ``out_words[26]``), timed from the core_clk pad edge; func and MBIST
+  output hold -0.008 ns at ``out_data[15]``, fast. The netlist simulations pass at both corners.
+- Electrical: 21 pins over the slew limit at the slow corner (worst 2.993 ns against 2.507, a
+  placement buffer's net with antenna diodes) and one over capacitance (308 fF against 300).
+- Clocks: smp_clk port skew 0.546 ns against 0.5 at the slow corner in func and MBIST (the
+  egress's output registers late, after the ingest's test clock mux got its root buffers beside
+  it); clock-pin slew 177 ps against 150 at the typical corner on three TCK pins (the tdo
+  register, clocked straight from its pad).
+- Core clock skew 0.985 ns against 0.6 ns at the slow corner; insertion is met (3.398 ns). The
+  four ungated registers carry balance delay cells sized on placement estimates.
+- 11 nets over the antenna ratio; further repair rounds after the detailed route change nothing
+  (run n6).
 - The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
   no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
 - Scan groups of 1,209 to 2,036 flip-flops against a 15% balance (D13), stated with its cause
   and test-time cost in the specification.
 - One mutant of 30 survives in the MEL/VLC SRAM collar's compare, which needs a faulty macro.
-- A repair stage on the routed database could not run: the router does not read back its own
-  extension wires at off-grid macro and pad pins (DRT-1010, `runs/r11_closure_n1.rst`).
+- Repair on the routed database cannot run: the router does not read back its own extension
+  wires at off-grid macro and pad pins (DRT-1010, `runs/r11_closure_n1.rst`), so every repair
+  happens in the global route stage.
+- FastRoute reads the SRAMs' Metal4 obstruction band as a wall over the turned macros; the
+  flow's guide session routes round it with run-time copies of the abstracts that leave the band
+  out (`runs/r14_closure_n4.rst`). The detailed route and the sign-off keep the kit's abstracts.
