@@ -84,9 +84,9 @@ own checks against their bad inputs, `signoff run signoff/hte_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early`
 on the placed database and the floorplan check.
 
-Other targets: `make synth floorplan place cts route final` (flow stages, in `build/orfs`),
+Other targets: `make synth floorplan place cts route final` (flow stages, in `build/orfs`; `route` includes the guide session),
 `make gds` (seal ring and fill, `flow/scripts/seal_fill.py`), `make views` (hand-off views and their check), `make pad-map`, `make pictures`, `make signoff` (rebuild from the checkout, then the whole
-sign-off and the project's own checks), `make shift-power` (power and IR of the shift workload), `make ir-maps` (drop map per rail), `make cases` (regenerate the bench vectors).
+sign-off and the project's own checks), `make shift-power` (power and IR of the shift workload), `make ir-maps` (drop map per rail), `make netlist-sims` (scan, MBIST and TAP simulations on the final netlist with SDF per corner), `make cases` (regenerate the bench vectors).
 
 `build/` is a scratch folder; link it to a folder under `/var/cache` to keep results between
 sessions.
