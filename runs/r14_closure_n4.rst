@@ -177,6 +177,12 @@ antenna, slack, clocks and electrical open, each under its row in ``signoff/pend
   pass, ``utilization.py`` gives 52.32%, ``top_layer_check.py`` passes, ``clock_report.py``
   fails on the skew above.
 * ``make views`` on n7 passes its check (218 port figures per corner within 0.10 ps).
+* ``make -j 5 netlist-sims`` on n7's final netlist (SDF from its sign-off SPEF: 64,693 cells,
+  158,944 interconnects) passes at the slow and the fast corner: the TAP; scan shift with the
+  inputs 4.0 ns and 0.0 ns after their pad edge (eight chains, 17,447 shifted bits and 6,985
+  captured flops each time, no error); MBIST clean (fail bits 000000000) and with a fault
+  injected into MagSgn 1's model (000100000). A first attempt was stopped from outside by a
+  process match on the sign-off folder's name and was run again whole.
 
 Netlist simulations on run n5
 -----------------------------

@@ -297,3 +297,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; 11 antenna nets; DRC and LVS clean
      - 1,070,883
      - r14_closure_n4.rst
+   * - n7 netlist simulations
+     - fdd4aa0
+     - TAP, scan shift (inputs early and late) and MBIST with an injected fault pass at both corners
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_closure_n4.rst
