@@ -182,7 +182,10 @@ antenna, slack, clocks and electrical open, each under its row in ``signoff/pend
   inputs 4.0 ns and 0.0 ns after their pad edge (eight chains, 17,447 shifted bits and 6,985
   captured flops each time, no error); MBIST clean (fail bits 000000000) and with a fault
   injected into MagSgn 1's model (000100000). A first attempt was stopped from outside by a
-  process match on the sign-off folder's name and was run again whole.
+  process match on the sign-off folder's name and was run again whole. The SPEF of these
+  simulations and of ``make views`` is the extraction of a first whole sign-off of n7 with a copy
+  of the configuration (``--out build/signoff/n7``), stopped after its timing checks in favour of the
+  recorded run on the same database with the same extraction deck.
 
 Netlist simulations on run n5
 -----------------------------
