@@ -50,8 +50,9 @@ synth floorplan place cts:
 	$(ORFS) $@
 
 # global routing and repair (flow/scripts/global_route_stage.tcl), then the guide session that
-# routes across the turned SRAMs (flow/scripts/guide_lefs.py, macro_guides.tcl, load_guides.tcl)
-route: $(RESULTS)/5_route.odb
+# routes across the turned SRAMs (flow/scripts/guide_lefs.py, macro_guides.tcl, load_guides.tcl),
+# the detailed route, and the ECO on its extraction (flow/scripts/eco_stage.tcl)
+route: $(RESULTS)/5_4_eco.done
 
 $(RESULTS)/5_route.odb:
 	$(ORFS) cts
@@ -64,10 +65,24 @@ $(RESULTS)/5_route.odb:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/macro_guides.tcl RUN_LOG_NAME_STEM=5_1_macro_guides
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/load_guides.tcl RUN_LOG_NAME_STEM=5_1_load_guides
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_input.odb
+
+# The ECO's two steps read the detailed route's database (kept as 5_4_eco_input.odb) and their
+# result takes the place of 5_route.odb, which the flow's finish stage reads.
+$(RESULTS)/5_4_eco.done: $(RESULTS)/5_route.odb flow/scripts/eco_stage.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_clocks \
+	  ECO_STEP=clocks CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  ECO_STEP=hold CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	  ECO_STEP=report CORNERS=slow
+	cp $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_route.odb
+	touch $@
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -1,0 +1,544 @@
+# ECO on the routed database, in three steps, each run with
+#   make run RUN_SCRIPT=.../eco_stage.tcl ECO_STEP=<step> CORNERS=<corner>
+# from the detailed route's result (5_4_eco_input.odb, a copy of 5_route.odb).
+#
+# The edits are timed on the routed database's own extraction (OpenRCX with the platform's
+# rules, the deck that the sign-off's extraction reads), not on placement or global-route
+# estimates: run n7's global route stage met every figure below on its estimates and missed
+# them once routed (runs/r14_closure_n4.rst).
+#
+# The detailed router of this OpenROAD cannot read back its own routed database: on run n7's
+# it stopped with DRT-1010 (an unsupported non-orthogonal wire) at 56 nets, each at a pin
+# access jog with an extension after a bend, and with those nets taken off it read 708,576
+# violations (378,296 Metal3 shorts) into its first iteration, since it draws such jogs from
+# the wrong point (runs/r15_eco.rst). So the ECO keeps the placement and the guides and takes
+# every signal wire off: the last step routes the whole design again from the guides, which
+# are the flow's own with the changed nets routed again incrementally.
+#
+# Step clocks (CORNERS=slow), written as 5_4_eco_clocks.odb:
+#   * core clock skew: the delay cells that the tree stage's balance put ahead of the groups'
+#     clock gates and the ungated registers were sized on placement estimates; on routed
+#     parasitics run n7's ungated registers came 0.35 ns after the latest group and group 3
+#     0.16 ns before the next group (0.985 ns of skew against 0.6). Cells come off the latest
+#     branch or go ahead of the earliest, one at a time, until the skew is under 0.45 ns.
+#   * smp_clk port skew: run n7's egress registers came 0.546 ns after the mean of the 50 port
+#     registers at the sign-off (limit 0.5), and 0.12 to 0.17 ns after it in this stage's own
+#     timing, which reads the arrivals otherwise; delay goes ahead of the ingest's port clock
+#     mux (west) until the egress's latest register stands at the mean in this stage's timing.
+#   * clock-pin slew: a clock sink far from its leaf driver (run n7: the tdo register 1.1 mm
+#     from its TCK leaf buffer, 177 ps against 150 at the typical corner) gets a buffer halfway.
+#   * repair_design on the extraction: slew and capacitance (run n7: 21 and 1 pins).
+# Step hold (CORNERS=fast), written as 5_4_eco_hold.odb:
+#   * hold repair at the fast corner alone, on the same extraction, in the functional
+#     constraints and for the scan inputs and synchronizers in test mode (scan_hold.tcl). Run
+#     n7: -0.160 ns at one chain head and -0.008 ns at out_data[15]. The fast corner is loaded
+#     alone because with two corners the timer mixes the forwarded out_clk's latency between
+#     them (post_cts.tcl).
+#   * the detailed route of the whole design from its guides, one antenna round, the fillers.
+# Step report (CORNERS=slow) extracts the result and reports it; it writes no database.
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ECO_STEP)
+switch $step {
+  clocks { set input 5_4_eco_input.odb; set expected_corner slow }
+  hold   { set input 5_4_eco_clocks.odb; set expected_corner fast }
+  report { set input 5_4_eco_hold.odb; set expected_corner slow }
+  default { utl::error FLW 970 "eco_stage: unknown ECO_STEP '$step'" }
+}
+if {$::env(CORNERS) ne $expected_corner} {
+  utl::error FLW 971 "eco_stage: step $step runs with CORNERS=$expected_corner, not '$::env(CORNERS)'"
+}
+load_design $input 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc hte_extract {label} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_${::step}_$label.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc hte_eco_report {label} {
+  puts "eco_stage $::step: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# ---------------------------------------------------------------------------------------------
+# edits, with the nets that they touch
+
+set ::hte_eco_nets {}
+set ::hte_eco_cells 0
+
+proc hte_eco_touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    lappend ::hte_eco_nets $net
+  }
+}
+
+proc hte_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# a cell ahead of one input pin, placed at that pin's cell
+proc hte_eco_insert {iterm master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set name "eco_clk_[incr ::hte_eco_cells]"
+  set cell [odb::dbInst_create $block $master $name]
+  set net [$iterm getNet]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $iterm connect $out
+  lassign [[$iterm getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  hte_eco_touch $net
+  hte_eco_touch $out
+  return $cell
+}
+
+# take out a one-input delay or buffer cell, its loads going to its input's net
+proc hte_eco_remove {cell} {
+  set in_net [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+  hte_eco_touch $in_net
+}
+
+# ---------------------------------------------------------------------------------------------
+# core clock skew
+
+source $::env(HTE_FLOW)/scripts/clock_balance.tcl
+
+# latest and earliest register clock pin of each branch (the four groups and the ungated
+# registers), SRAMs left out as scripts/clock_report.py leaves them out of the skew
+proc hte_core_branches {} {
+  set stats [dict create]
+  set ::hte_ungated_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set branch [hte_branch_of $iterm]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$branch eq "ungated"} {
+      lappend ::hte_ungated_pins $iterm
+    }
+    if {![dict exists $stats $branch]} {
+      dict set stats $branch [list $arrival $arrival]
+    } else {
+      lassign [dict get $stats $branch] low high
+      dict set stats $branch [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    }
+  }
+  return $stats
+}
+
+# the pins whose delay cells belong to a branch: the group's clock gate, or each ungated register
+proc hte_branch_roots {branch} {
+  if {[regexp {^group(\d)$} $branch -> gate]} {
+    return [list [[[ord::get_db_block] findInst u_core.u_clkrst.u_gate_$gate.u_cell] findITerm CLK]]
+  }
+  return $::hte_ungated_pins
+}
+
+# the balance cell that drives a root pin, if its output drives that pin alone
+proc hte_balance_cell_at {iterm} {
+  set driver [hte_driver [$iterm getNet]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set cell [$driver getInst]
+  if {![regexp {^(clkbuf_balance_|eco_clk_)} [$cell getName]]
+      || ![regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} [[$cell getMaster] getName]]
+      || [llength [[$iterm getNet] getITerms]] != 2} {
+    return ""
+  }
+  return $cell
+}
+
+# balance cells have plain names
+proc hte_cell_delay {cell} {
+  set name [$cell getName]
+  return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+set hte_added_delay {sg13g2_dlygate4sd1_1 0.14 sg13g2_buf_2 0.075}
+
+proc hte_eco_core_skew {target} {
+  for {set round 1} {$round <= 12} {incr round} {
+    set stats [hte_core_branches]
+    set lows {}
+    set highs {}
+    set text {}
+    dict for {branch range} $stats {
+      lassign $range low high
+      lappend lows [list $branch $low]
+      lappend highs [list $branch $high]
+      lappend text [format "%s %.3f to %.3f" $branch $low $high]
+    }
+    set lows [lsort -real -index 1 $lows]
+    set highs [lsort -real -decreasing -index 1 $highs]
+    lassign [lindex $lows 0] low_branch low
+    lassign [lindex $highs 0] high_branch high
+    set second_low [lindex $lows 1 1]
+    set second_high [lindex $highs 1 1]
+    set skew [expr {$high - $low}]
+    utl::info FLW 972 [format "eco core clock round %d: skew %.3f ns; %s" $round $skew [join $text {, }]]
+    if {$skew <= $target} {
+      return
+    }
+    # take a cell off the latest branch: it must not become the earliest by more than it gains
+    set trim_gain 0.0
+    set trim_cells {}
+    foreach root [hte_branch_roots $high_branch] {
+      set cell [hte_balance_cell_at $root]
+      if {$cell eq ""} {
+        set trim_cells {}
+        break
+      }
+      lappend trim_cells $cell
+    }
+    if {[llength $trim_cells] > 0} {
+      set delay [tcl::mathfunc::max {*}[lmap cell $trim_cells {hte_cell_delay $cell}]]
+      lassign [dict get $stats $high_branch] branch_low branch_high
+      if {$branch_low - $delay >= $low - 0.02} {
+        set trim_gain [expr {min($delay, $high - $second_high)}]
+      }
+    }
+    # or put a cell ahead of the earliest branch, within the latest sink
+    set add_gain 0.0
+    set add_master ""
+    lassign [dict get $stats $low_branch] branch_low branch_high
+    foreach {master delay} $::hte_added_delay {
+      if {$branch_high + $delay <= $high - 0.02} {
+        set gain [expr {min($delay, $second_low - $low)}]
+        if {$gain > $add_gain + 0.005} {
+          set add_gain $gain
+          set add_master $master
+        }
+      }
+    }
+    if {max($trim_gain, $add_gain) < 0.02} {
+      utl::warn FLW 973 [format "eco core clock: no move gains on a skew of %.3f ns" $skew]
+      return
+    }
+    if {$trim_gain >= $add_gain} {
+      utl::info FLW 974 "eco core clock: [llength $trim_cells] cells off $high_branch ([join [lmap cell $trim_cells {$cell getName}] { }])"
+      foreach cell $trim_cells {
+        hte_eco_remove $cell
+      }
+    } else {
+      utl::info FLW 975 "eco core clock: $add_master ahead of $low_branch"
+      foreach root [hte_branch_roots $low_branch] {
+        hte_eco_insert $root $add_master
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------------------------
+# smp_clk port skew: every port register within the limit of the ports' mean. The port
+# registers are those on the sample and output ports' paths (the ingest's port_data and
+# port_valid, the egress's out_data and out_valid: 50); port_armed and port_ready are not.
+
+proc hte_smp_ports {} {
+  set west {}
+  set east {}
+  foreach pin [all_registers -clock smp_clk -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[regexp {^u_core\.u_ingest\.port_(data|valid)} $name]} {
+      lappend west [get_property $pin arrival_max_rise]
+    } elseif {[regexp {^u_core\.u_egress\.out_(data|valid)} $name]} {
+      lappend east [get_property $pin arrival_max_rise]
+    }
+  }
+  return [list $west $east]
+}
+
+proc hte_eco_smp_skew {target} {
+  set mux_pin [[[ord::get_db_block] findInst u_core.u_clkrst.u_ingest_clock_mux_port.u_cell] findITerm A0]
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [hte_smp_ports] west east
+    if {[llength $west] == 0 || [llength $east] == 0} {
+      utl::error FLW 976 "eco_stage: smp_clk port registers not found"
+    }
+    set all [concat $west $east]
+    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    set spread [expr {max([tcl::mathfunc::max {*}$all] - $mean, $mean - [tcl::mathfunc::min {*}$all])}]
+    utl::info FLW 977 [format "eco smp_clk ports round %d: west %.3f to %.3f, east %.3f to %.3f, mean %.3f, farthest %.3f from it" \
+      $round [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$west] \
+      [tcl::mathfunc::min {*}$east] [tcl::mathfunc::max {*}$east] $mean $spread]
+    set deficit [expr {[tcl::mathfunc::max {*}$east] - $mean - $target}]
+    if {$deficit <= 0.0} {
+      return
+    }
+    # d more on the west moves the east's distance from the mean by d times the west's share
+    set share [expr {[llength $west] / double([llength $all])}]
+    set needed [expr {$deficit / $share}]
+    set master [expr {$needed > 0.11 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    utl::info FLW 978 [format "eco smp_clk ports: %.3f ns wanted on the west, %s ahead of the ingest's port clock mux" $needed $master]
+    hte_eco_insert $mux_pin $master
+  }
+}
+
+# ---------------------------------------------------------------------------------------------
+# clock sinks far from their driver: a buffer halfway
+
+proc hte_eco_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set done {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[lsearch -exact $done [$net getName]] >= 0} {
+      continue
+    }
+    set driver [hte_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lappend done [$net getName]
+    # the farthest sink of the net
+    lassign [[$driver getInst] getLocation] dx dy
+    set far ""
+    set far_distance -1
+    foreach load [$net getITerms] {
+      if {$load eq $driver || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] lx ly
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance > $far_distance} {
+        set far $load
+        set far_distance $distance
+      }
+    }
+    lassign [[$far getInst] getLocation] fx fy
+    set name "eco_clk_[incr ::hte_eco_cells]"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    $far disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    $far connect $out
+    $cell setLocation [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]
+    $cell setPlacementStatus PLACED
+    hte_eco_touch $net
+    hte_eco_touch $out
+    utl::info FLW 979 [format "eco clock slew: %s at %.3f ns; %s/%s, %.0f um from its driver, gets %s halfway" \
+      [get_full_name $pin] $slew [[$far getInst] getName] [[$far getMTerm] getName] [expr {$far_distance / double([$block getDefUnits])}] $name]
+  }
+}
+
+# Output hold at the fast corner. The outputs' last net runs from a port register into its
+# pad cell, which repair_timing leaves alone (run n7's extraction: out_data[15] at -0.015 ns,
+# 'unable to repair'). A delay cell goes ahead of the pad's input, at the register, on every
+# output below the margin; setup on these outputs has more than 4 ns to spare.
+proc hte_eco_output_hold {margin} {
+  set block [ord::get_db_block]
+  foreach port [all_outputs] {
+    for {set cells 0} {$cells < 2} {incr cells} {
+      set paths [find_timing_paths -path_delay min -to $port]
+      if {[llength $paths] == 0} {
+        break
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack >= $margin} {
+        break
+      }
+      set bterm [$block findBTerm [get_full_name $port]]
+      set pad_pin ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+          set pad_pin [[$iterm getInst] findITerm c2p]
+        }
+      }
+      if {$pad_pin eq "" || $pad_pin eq "NULL"} {
+        utl::error FLW 986 "eco_stage: no pad input found for output [get_full_name $port]"
+      }
+      set driver [hte_driver [$pad_pin getNet]]
+      set master [expr {$margin - $slack > 0.05 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1"}]
+      set block [ord::get_db_block]
+      set name "eco_hold_[incr ::hte_eco_cells]"
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set net [$pad_pin getNet]
+      set out [odb::dbNet_create $block "${name}_net"]
+      $pad_pin disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $out
+      $pad_pin connect $out
+      lassign [[$driver getInst] getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      hte_eco_touch $net
+      hte_eco_touch $out
+      utl::info FLW 987 [format "eco output hold: %s at %.3f ns, %s ahead of its pad" [get_full_name $port] $slack $master]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------------------------
+# routing of what changed
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+proc hte_eco_locations {} {
+  set locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return $locations
+}
+
+proc hte_eco_route {before} {
+  set block [ord::get_db_block]
+  detailed_placement
+  # nets of new and moved cells
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        hte_eco_touch [$iterm getNet]
+      }
+    }
+  }
+  set destroyed 0
+  foreach net [lsort -unique $::hte_eco_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 980 "eco_stage: [llength [lsort -unique $::hte_eco_nets]] nets touched, $destroyed wires taken off"
+  global_route -end_incremental -verbose
+}
+
+# every signal wire off; the guides stay for the detailed route
+proc hte_unroute_all {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  utl::info FLW 985 "eco_stage: $count signal wires taken off, to be routed again from their guides"
+}
+
+proc hte_detailed_route {} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_$::step.drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+    lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  }
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+    lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  }
+  detailed_route {*}$arguments
+}
+
+# ---------------------------------------------------------------------------------------------
+
+set spef_before $::env(RESULTS_DIR)/5_4_eco_clocks_before.spef
+
+if {$step eq "report"} {
+  hte_extract after
+  hte_eco_report "after, on the extraction of the routed ECO"
+  hte_eco_core_skew 10.0
+  hte_eco_smp_skew 10.0
+  exit
+}
+
+if {$step eq "clocks"} {
+  hte_extract before
+} else {
+  read_spef $spef_before
+}
+hte_eco_report "before, on the extraction of the detailed route's database"
+
+remove_fillers
+set before [hte_eco_locations]
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+if {$step eq "clocks"} {
+  hte_eco_clock_slew 0.16
+  hte_eco_core_skew 0.45
+  hte_eco_smp_skew 0.0
+  set ::env(SLEW_MARGIN) 10
+  set ::env(CAP_MARGIN) 10
+  # The repair also splits nets whose antenna diodes take them over the kit's fanout limit of 8
+  # (the Liberty limit, which counts the diodes as loads; the sign-off leaves them aside): on
+  # run n7, 23 nets and 43 buffers.
+  set nets_before [llength [$block getNets]]
+  repair_design_helper
+  utl::info FLW 981 "eco_stage: repair_design added [expr {[llength [$block getNets]] - $nets_before}] nets"
+  hte_eco_route $before
+  hte_unroute_all
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clocks.odb
+  exit
+}
+
+# The routed hold figure moves by a few picoseconds once the new cells are routed, so the
+# margin is the flow's 0.05 ns and a little more.
+set ::env(HOLD_SLACK_MARGIN) 0.08
+set ::env(SETUP_SLACK_MARGIN) 0.0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+hte_eco_output_hold $::env(HOLD_SLACK_MARGIN)
+source $::env(HTE_FLOW)/scripts/scan_hold.tcl
+hte_scan_hold_repair
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+set_propagated_clock [all_clocks]
+hte_eco_report "hold step, after repair, on the detailed route's extraction (new nets unwired)"
+
+hte_eco_route $before
+hte_detailed_route
+if {[repair_antennas]} {
+  hte_detailed_route
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_$step.antenna.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {![design_is_routed]} {
+  utl::error FLW 982 "eco_stage: unrouted nets after the detailed route"
+}
+hte_extract after
+hte_eco_report "after, on the extraction of the routed ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
