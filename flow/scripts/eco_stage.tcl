@@ -504,12 +504,24 @@ if {$step eq "clocks"} {
   hte_eco_smp_skew 0.0
   set ::env(SLEW_MARGIN) 10
   set ::env(CAP_MARGIN) 10
-  # The repair also splits nets whose antenna diodes take them over the kit's fanout limit of 8
-  # (the Liberty limit, which counts the diodes as loads; the sign-off leaves them aside): on
-  # run n7, 23 nets and 43 buffers.
   set nets_before [llength [$block getNets]]
   repair_design_helper
   utl::info FLW 981 "eco_stage: repair_design added [expr {[llength [$block getNets]] - $nets_before}] nets"
+  # The repair also splits nets whose antenna diodes take them over the kit's fanout limit of 8
+  # (the Liberty limit, which counts the diodes as loads; the sign-off's fanout check leaves them
+  # aside). In run e1 that put 43 buffers on 23 nets, among them a buf_1 behind the smp_data[0]
+  # pad that took the path to port_data[0] from met to -0.16 ns of setup. Those buffers, named
+  # fanout* by the repair, come out again.
+  set fanout_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match fanout* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+      lappend fanout_buffers [$inst getName]
+    }
+  }
+  if {[llength $fanout_buffers] > 0} {
+    remove_buffers {*}$fanout_buffers
+  }
+  utl::info FLW 988 "eco_stage: [llength $fanout_buffers] buffers of the fanout repair taken out"
   hte_eco_route $before
   hte_unroute_all
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clocks.odb
@@ -530,8 +542,25 @@ hte_eco_report "hold step, after repair, on the detailed route's extraction (new
 
 hte_eco_route $before
 hte_detailed_route
-if {[repair_antennas]} {
+# Antenna rounds: diodes, then layer changes (jumpers), then diodes again, each followed by the
+# detailed route, while nets remain and the last round lowered their number. Run e1 left 4 nets
+# after one round of diodes (run n7's flow: 11).
+set antenna_nets [check_antennas]
+foreach mode {-diode_only -jumper_only -diode_only} {
+  if {$antenna_nets == 0} {
+    break
+  }
+  if {![repair_antennas {*}$mode]} {
+    continue
+  }
   hte_detailed_route
+  set remaining [check_antennas]
+  utl::info FLW 989 "eco_stage: antenna round $mode: $antenna_nets nets before, $remaining after"
+  if {$remaining >= $antenna_nets} {
+    set antenna_nets $remaining
+    break
+  }
+  set antenna_nets $remaining
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_$step.antenna.rpt
 filler_placement $::env(FILL_CELLS)
