@@ -66,18 +66,24 @@ $(RESULTS)/5_route.odb:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/load_guides.tcl RUN_LOG_NAME_STEM=5_1_load_guides
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_input.odb
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_4_eco_grt.odb
 
-# The ECO's two steps read the detailed route's database (kept as 5_4_eco_input.odb) and their
-# result takes the place of 5_route.odb, which the flow's finish stage reads.
+# The ECO (flow/scripts/eco_stage.tcl) times its edits on the extraction of the detailed route's
+# database (kept as 5_4_eco_input.odb) and makes them in the global route stage's database (kept
+# as 5_4_eco_grt.odb), which then goes through the guide session and the detailed route again.
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl
+
 $(RESULTS)/5_4_eco.done: $(RESULTS)/5_route.odb flow/scripts/eco_stage.tcl
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_clocks \
-	  ECO_STEP=clocks CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  ECO_STEP=hold CORNERS=fast
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
-	  ECO_STEP=report CORNERS=slow
-	cp $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_route.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract CORNERS=slow
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clocks ECO_STEP=clocks CORNERS=slow
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold ECO_STEP=hold CORNERS=fast
+	cp $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_1_grt.odb
+	cp $(RESULTS)/5_4_eco_hold.def $(RESULTS)/5_1_grt.def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/macro_guides.tcl RUN_LOG_NAME_STEM=5_4_eco_macro_guides
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/load_guides.tcl RUN_LOG_NAME_STEM=5_4_eco_load_guides
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_report ECO_STEP=report CORNERS=slow
 	touch $@
 
 final: $(RESULTS)/6_final.gds

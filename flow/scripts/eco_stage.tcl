@@ -1,60 +1,61 @@
-# ECO on the routed database, in three steps, each run with
+# ECO timed on the routed database's extraction, in four steps, each run with
 #   make run RUN_SCRIPT=.../eco_stage.tcl ECO_STEP=<step> CORNERS=<corner>
-# from the detailed route's result (5_4_eco_input.odb, a copy of 5_route.odb).
+# after the detailed route (make route). The edits are timed on OpenRCX's extraction of the
+# routed database with the platform's rules (the deck that the sign-off's extraction reads), not
+# on placement or global-route estimates: run n7's global route stage met every figure below on
+# its estimates and missed them once routed (runs/r14_closure_n4.rst).
 #
-# The edits are timed on the routed database's own extraction (OpenRCX with the platform's
-# rules, the deck that the sign-off's extraction reads), not on placement or global-route
-# estimates: run n7's global route stage met every figure below on its estimates and missed
-# them once routed (runs/r14_closure_n4.rst).
+# The edits go into the global route stage's database, and the flow's own guide session and
+# detailed route stage then run again on it. The detailed router of this OpenROAD cannot read
+# back its own routed database (runs/r15_eco.rst): on run n7's it stopped with DRT-1010 on 56
+# nets, then read 708,576 violations into its first iteration, and a route of the whole design
+# from the guides after every wire was taken off (run e1) came out without any of the router's
+# minimum-area patches, 16,545 Metal2 markers at the sign-off's routing check.
 #
-# The detailed router of this OpenROAD cannot read back its own routed database: on run n7's
-# it stopped with DRT-1010 (an unsupported non-orthogonal wire) at 56 nets, each at a pin
-# access jog with an extension after a bend, and with those nets taken off it read 708,576
-# violations (378,296 Metal3 shorts) into its first iteration, since it draws such jogs from
-# the wrong point (runs/r15_eco.rst). So the ECO keeps the placement and the guides and takes
-# every signal wire off: the last step routes the whole design again from the guides, which
-# are the flow's own with the changed nets routed again incrementally.
-#
-# Step clocks (CORNERS=slow), written as 5_4_eco_clocks.odb:
+# Step extract (CORNERS=slow): the routed database (5_4_eco_input.odb, a copy of the first
+#   5_route.odb) is extracted into 5_4_eco_routed.spef, and its worst paths are reported.
+# Step clocks (CORNERS=slow), on the global route stage's database (5_4_eco_grt.odb, a copy of
+#   5_1_grt.odb), written as 5_4_eco_clocks.odb:
 #   * core clock skew: the delay cells that the tree stage's balance put ahead of the groups'
 #     clock gates and the ungated registers were sized on placement estimates; on routed
 #     parasitics run n7's ungated registers came 0.35 ns after the latest group and group 3
 #     0.16 ns before the next group (0.985 ns of skew against 0.6). Cells come off the latest
 #     branch or go ahead of the earliest, one at a time, until the skew is under 0.45 ns.
-#   * smp_clk port skew: run n7's egress registers came 0.546 ns after the mean of the 50 port
-#     registers at the sign-off (limit 0.5), and 0.12 to 0.17 ns after it in this stage's own
-#     timing, which reads the arrivals otherwise; delay goes ahead of the ingest's port clock
-#     mux (west) until the egress's latest register stands at the mean in this stage's timing.
-#   * clock-pin slew: a clock sink far from its leaf driver (run n7: the tdo register 1.1 mm
+#   * smp_clk port skew: run n7's egress registers came 0.53 ns after the mean arrival of all
+#     the clock's registers (limit 0.5); the balance cell ahead of a late side's port clock mux
+#     comes out (the egress's had been put there for output hold, which the hold step now
+#     mends on the data paths), until each side is within 0.35 ns of that mean.
+#   * clock-pin slew: a clock sink far from its leaf driver (run n7: the tdo register 1.3 mm
 #     from its TCK leaf buffer, 177 ps against 150 at the typical corner) gets a buffer halfway.
-#   * repair_design on the extraction: slew and capacitance (run n7: 21 and 1 pins).
-# Step hold (CORNERS=fast), written as 5_4_eco_hold.odb:
-#   * hold repair at the fast corner alone, on the same extraction, in the functional
-#     constraints and for the scan inputs and synchronizers in test mode (scan_hold.tcl). Run
-#     n7: -0.160 ns at one chain head and -0.008 ns at out_data[15]. The fast corner is loaded
-#     alone because with two corners the timer mixes the forwarded out_clk's latency between
-#     them (post_cts.tcl).
-#   * the detailed route of the whole design from its guides, one antenna round, the fillers.
-# Step report (CORNERS=slow) extracts the result and reports it; it writes no database.
+#   * repair_design: slew and capacitance (run n7: 21 and 1 pins).
+# Step hold (CORNERS=fast), written as 5_4_eco_hold.odb and .def for the guide session:
+#   * hold repair at the fast corner alone, in the functional constraints, ahead of the output
+#     pads, and for the scan inputs and synchronizers in test mode (scan_hold.tcl). Run n7:
+#     -0.160 ns at one chain head and -0.008 ns at out_data[15]. The fast corner is loaded alone
+#     because with two corners the timer mixes the forwarded out_clk's latency between them
+#     (post_cts.tcl).
+# Step report (CORNERS=slow): extraction of the second detailed route and its report.
+# Nets that an edit makes have no parasitics until they are routed: the edits count their pins'
+# load alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
 switch $step {
-  clocks { set input 5_4_eco_input.odb; set expected_corner slow }
-  hold   { set input 5_4_eco_clocks.odb; set expected_corner fast }
-  report { set input 5_4_eco_hold.odb; set expected_corner slow }
+  extract { set input 5_4_eco_input.odb; set sdc 5_route.sdc; set expected_corner slow }
+  clocks  { set input 5_4_eco_grt.odb; set sdc 5_1_grt.sdc; set expected_corner slow }
+  hold    { set input 5_4_eco_clocks.odb; set sdc 5_1_grt.sdc; set expected_corner fast }
+  report  { set input 5_route.odb; set sdc 5_route.sdc; set expected_corner slow }
   default { utl::error FLW 970 "eco_stage: unknown ECO_STEP '$step'" }
 }
 if {$::env(CORNERS) ne $expected_corner} {
   utl::error FLW 971 "eco_stage: step $step runs with CORNERS=$expected_corner, not '$::env(CORNERS)'"
 }
-load_design $input 5_route.sdc
+load_design $input $sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc hte_extract {label} {
+proc hte_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_${::step}_$label.spef
   write_spef $spef
   read_spef $spef
 }
@@ -71,14 +72,7 @@ proc hte_eco_report {label} {
 # ---------------------------------------------------------------------------------------------
 # edits, with the nets that they touch
 
-set ::hte_eco_nets {}
 set ::hte_eco_cells 0
-
-proc hte_eco_touch {net} {
-  if {$net ne "NULL" && $net ne ""} {
-    lappend ::hte_eco_nets $net
-  }
-}
 
 proc hte_driver {net} {
   foreach iterm [$net getITerms] {
@@ -105,8 +99,6 @@ proc hte_eco_insert {iterm master_name} {
   lassign [[$iterm getInst] getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
-  hte_eco_touch $net
-  hte_eco_touch $out
   return $cell
 }
 
@@ -122,7 +114,6 @@ proc hte_eco_remove {cell} {
   }
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $out_net
-  hte_eco_touch $in_net
 }
 
 # ---------------------------------------------------------------------------------------------
@@ -259,47 +250,70 @@ proc hte_eco_core_skew {target} {
 }
 
 # ---------------------------------------------------------------------------------------------
-# smp_clk port skew: every port register within the limit of the ports' mean. The port
-# registers are those on the sample and output ports' paths (the ingest's port_data and
-# port_valid, the egress's out_data and out_valid: 50); port_armed and port_ready are not.
-
+# smp_clk port skew. The limit holds each register on a port path within 0.5 ns of the mean
+# clock arrival over all of the clock's registers (the port budgets count from that mean too),
+# and the port registers stand at the ends of the clock's longest branches, behind the port
+# clock muxes: in run n7 the egress's out_data registers came 0.53 ns after the mean at the
+# sign-off. Run e1 put delay ahead of the ingest's mux, read against the port registers' own
+# mean, and the sign-off then found 41 of the 50 over (0.643 ns). The port registers are the
+# ingest's port_data and port_valid (west) and the egress's out_data and out_valid (east).
 proc hte_smp_ports {} {
   set west {}
   set east {}
+  set all {}
   foreach pin [all_registers -clock smp_clk -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
     if {[regexp {^u_core\.u_ingest\.port_(data|valid)} $name]} {
-      lappend west [get_property $pin arrival_max_rise]
+      lappend west $arrival
     } elseif {[regexp {^u_core\.u_egress\.out_(data|valid)} $name]} {
-      lappend east [get_property $pin arrival_max_rise]
+      lappend east $arrival
     }
   }
-  return [list $west $east]
+  return [list $west $east [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]]
 }
 
+# Each side's port clock mux: a balance cell ahead of it comes out while that side is late,
+# and a delay cell goes in while it is early.
 proc hte_eco_smp_skew {target} {
-  set mux_pin [[[ord::get_db_block] findInst u_core.u_clkrst.u_ingest_clock_mux_port.u_cell] findITerm A0]
-  for {set round 1} {$round <= 4} {incr round} {
-    lassign [hte_smp_ports] west east
+  set block [ord::get_db_block]
+  set muxes [dict create \
+    west [[$block findInst u_core.u_clkrst.u_ingest_clock_mux_port.u_cell] findITerm A0] \
+    east [[$block findInst u_core.u_clkrst.u_egress_clock_mux_port.u_cell] findITerm A0]]
+  for {set round 1} {$round <= 6} {incr round} {
+    lassign [hte_smp_ports] west east mean
     if {[llength $west] == 0 || [llength $east] == 0} {
       utl::error FLW 976 "eco_stage: smp_clk port registers not found"
     }
-    set all [concat $west $east]
-    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
-    set spread [expr {max([tcl::mathfunc::max {*}$all] - $mean, $mean - [tcl::mathfunc::min {*}$all])}]
-    utl::info FLW 977 [format "eco smp_clk ports round %d: west %.3f to %.3f, east %.3f to %.3f, mean %.3f, farthest %.3f from it" \
-      $round [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$west] \
-      [tcl::mathfunc::min {*}$east] [tcl::mathfunc::max {*}$east] $mean $spread]
-    set deficit [expr {[tcl::mathfunc::max {*}$east] - $mean - $target}]
-    if {$deficit <= 0.0} {
+    set ranges [dict create west [list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$west]] \
+      east [list [tcl::mathfunc::min {*}$east] [tcl::mathfunc::max {*}$east]]]
+    utl::info FLW 977 [format "eco smp_clk ports round %d: west %.3f to %.3f, east %.3f to %.3f, mean of all the clock's registers %.3f" \
+      $round {*}[dict get $ranges west] {*}[dict get $ranges east] $mean]
+    set moved 0
+    foreach side {east west} {
+      lassign [dict get $ranges $side] low high
+      set root [dict get $muxes $side]
+      if {$high - $mean > $target} {
+        set cell [hte_balance_cell_at $root]
+        if {$cell ne ""} {
+          utl::info FLW 978 [format "eco smp_clk ports: %s %.3f ns after the mean; %s (%s) ahead of its port clock mux comes out" \
+            $side [expr {$high - $mean}] [$cell getName] [[$cell getMaster] getName]]
+          hte_eco_remove $cell
+          set moved 1
+          break
+        }
+      } elseif {$mean - $low > $target} {
+        utl::info FLW 978 [format "eco smp_clk ports: %s %.3f ns before the mean; a buf_2 ahead of its port clock mux" \
+          $side [expr {$mean - $low}]]
+        hte_eco_insert $root sg13g2_buf_2
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
       return
     }
-    # d more on the west moves the east's distance from the mean by d times the west's share
-    set share [expr {[llength $west] / double([llength $all])}]
-    set needed [expr {$deficit / $share}]
-    set master [expr {$needed > 0.11 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    utl::info FLW 978 [format "eco smp_clk ports: %.3f ns wanted on the west, %s ahead of the ingest's port clock mux" $needed $master]
-    hte_eco_insert $mux_pin $master
   }
 }
 
@@ -350,8 +364,6 @@ proc hte_eco_clock_slew {limit} {
     $far connect $out
     $cell setLocation [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]
     $cell setPlacementStatus PLACED
-    hte_eco_touch $net
-    hte_eco_touch $out
     utl::info FLW 979 [format "eco clock slew: %s at %.3f ns; %s/%s, %.0f um from its driver, gets %s halfway" \
       [get_full_name $pin] $slew [[$far getInst] getName] [[$far getMTerm] getName] [expr {$far_distance / double([$block getDefUnits])}] $name]
   }
@@ -360,7 +372,7 @@ proc hte_eco_clock_slew {limit} {
 # Output hold at the fast corner. The outputs' last net runs from a port register into its
 # pad cell, which repair_timing leaves alone (run n7's extraction: out_data[15] at -0.015 ns,
 # 'unable to repair'). A delay cell goes ahead of the pad's input, at the register, on every
-# output below the margin; setup on these outputs has more than 4 ns to spare.
+# output below the margin; setup on these outputs keeps more than 2 ns (run e1, slow corner).
 proc hte_eco_output_hold {margin} {
   set block [ord::get_db_block]
   foreach port [all_outputs] {
@@ -397,111 +409,46 @@ proc hte_eco_output_hold {margin} {
       lassign [[$driver getInst] getLocation] x y
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
-      hte_eco_touch $net
-      hte_eco_touch $out
       utl::info FLW 987 [format "eco output hold: %s at %.3f ns, %s ahead of its pad" [get_full_name $port] $slack $master]
     }
   }
 }
 
 # ---------------------------------------------------------------------------------------------
-# routing of what changed
 
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+set spef_routed $::env(RESULTS_DIR)/5_4_eco_routed.spef
 
-proc hte_eco_locations {} {
-  set locations [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+switch $step {
+  extract {
+    hte_extract $spef_routed
+    hte_eco_report "the detailed route's database, on its extraction"
+    hte_eco_core_skew 10.0
+    hte_eco_smp_skew 10.0
+    exit
   }
-  return $locations
+  report {
+    hte_extract $::env(RESULTS_DIR)/5_4_eco_report.spef
+    hte_eco_report "after the ECO and the second detailed route, on its extraction"
+    hte_eco_core_skew 10.0
+    hte_eco_smp_skew 10.0
+    check_antennas
+    exit
+  }
 }
 
-proc hte_eco_route {before} {
-  set block [ord::get_db_block]
-  detailed_placement
-  # nets of new and moved cells
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND}} {
-        hte_eco_touch [$iterm getNet]
-      }
-    }
-  }
-  set destroyed 0
-  foreach net [lsort -unique $::hte_eco_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  utl::info FLW 980 "eco_stage: [llength [lsort -unique $::hte_eco_nets]] nets touched, $destroyed wires taken off"
-  global_route -end_incremental -verbose
-}
-
-# every signal wire off; the guides stay for the detailed route
-proc hte_unroute_all {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  utl::info FLW 985 "eco_stage: $count signal wires taken off, to be routed again from their guides"
-}
-
-proc hte_detailed_route {} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_$::step.drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-    lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-  }
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-    lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-  }
-  detailed_route {*}$arguments
-}
-
-# ---------------------------------------------------------------------------------------------
-
-set spef_before $::env(RESULTS_DIR)/5_4_eco_clocks_before.spef
-
-if {$step eq "report"} {
-  hte_extract after
-  hte_eco_report "after, on the extraction of the routed ECO"
-  hte_eco_core_skew 10.0
-  hte_eco_smp_skew 10.0
-  exit
-}
-
-if {$step eq "clocks"} {
-  hte_extract before
-} else {
-  read_spef $spef_before
-}
-hte_eco_report "before, on the extraction of the detailed route's database"
-
-remove_fillers
-set before [hte_eco_locations]
-global_route -start_incremental
+read_spef $spef_routed
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 
 if {$step eq "clocks"} {
   hte_eco_clock_slew 0.16
   hte_eco_core_skew 0.45
-  hte_eco_smp_skew 0.0
+  hte_eco_smp_skew 0.35
   set ::env(SLEW_MARGIN) 10
   set ::env(CAP_MARGIN) 10
   set nets_before [llength [$block getNets]]
@@ -522,8 +469,8 @@ if {$step eq "clocks"} {
     remove_buffers {*}$fanout_buffers
   }
   utl::info FLW 988 "eco_stage: [llength $fanout_buffers] buffers of the fanout repair taken out"
-  hte_eco_route $before
-  hte_unroute_all
+  detailed_placement
+  check_placement
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clocks.odb
   exit
 }
@@ -532,42 +479,15 @@ if {$step eq "clocks"} {
 # margin is the flow's 0.05 ns and a little more.
 set ::env(HOLD_SLACK_MARGIN) 0.08
 set ::env(SETUP_SLACK_MARGIN) 0.0
+hte_eco_report "hold step, before repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 hte_eco_output_hold $::env(HOLD_SLACK_MARGIN)
 source $::env(HTE_FLOW)/scripts/scan_hold.tcl
 hte_scan_hold_repair
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
+read_sdc $::env(RESULTS_DIR)/$sdc
 set_propagated_clock [all_clocks]
-hte_eco_report "hold step, after repair, on the detailed route's extraction (new nets unwired)"
-
-hte_eco_route $before
-hte_detailed_route
-# Antenna rounds: diodes, then layer changes (jumpers), then diodes again, each followed by the
-# detailed route, while nets remain and the last round lowered their number. Run e1 left 4 nets
-# after one round of diodes (run n7's flow: 11).
-set antenna_nets [check_antennas]
-foreach mode {-diode_only -jumper_only -diode_only} {
-  if {$antenna_nets == 0} {
-    break
-  }
-  if {![repair_antennas {*}$mode]} {
-    continue
-  }
-  hte_detailed_route
-  set remaining [check_antennas]
-  utl::info FLW 989 "eco_stage: antenna round $mode: $antenna_nets nets before, $remaining after"
-  if {$remaining >= $antenna_nets} {
-    set antenna_nets $remaining
-    break
-  }
-  set antenna_nets $remaining
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_$step.antenna.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {![design_is_routed]} {
-  utl::error FLW 982 "eco_stage: unrouted nets after the detailed route"
-}
-hte_extract after
-hte_eco_report "after, on the extraction of the routed ECO"
+hte_eco_report "hold step, after repair (new nets without parasitics)"
+detailed_placement
+check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_hold.odb
+write_def $::env(RESULTS_DIR)/5_4_eco_hold.def
