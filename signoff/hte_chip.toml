@@ -145,12 +145,16 @@ to_ns = "power_end_ns"
 # The bench sees the part only at its pins. This second build of it binds a watch to
 # every SRAM macro's pins, for what no pin of the part shows: the macro's own rule (no
 # access in the cycle before or after a change of BIST_EN), at most two sample buffer
-# reads per cycle, and each macro clock following its group's gate in test mode.
+# reads per cycle, and each macro clock following its group's gate in test mode. It also
+# binds a fault model that holds one bit of one word at 1 in the macro that +sram_fault
+# names (by its MBIST fail bit, then word and bit), so that the memory test meets a
+# failing compare in each kind of collar.
 [[extra_bench]]
 top = "hte_tb"
 files = [
   "tb/hte_tb_sram_pkg.sv",
   "tb/hte_tb_sram_watch.sv",
+  "tb/hte_tb_sram_fault.sv",
   "tb/hte_tb_source.sv",
   "tb/hte_tb_sink.sv",
   "tb/hte_tb_spi.sv",
@@ -162,6 +166,9 @@ plusargs = [
   "+test=mbist_reset +sram_watch",
   "+test=tap +sram_watch",
   "+test=scan_phase +sram_watch",
+  "+test=mbist_fault +sram_fault=6,165,17",
+  "+test=mbist_fault +sram_fault=3,511,63",
+  "+test=mbist_fault +sram_fault=8,0,0",
 ]
 
 # coverage exclusions: code that no legal input reaches
@@ -193,11 +200,6 @@ reason = "The copy state register only takes the codes that the state machine as
 module = "hte_stream_buf"
 text = ["copy_state <= (vlc_bytes != 0) ? C_VLC : C_DRAIN;"]
 reason = "The VLC stream of a coded segment always holds at least the two bytes of the Scup field, so vlc_bytes is never 0 when a copy starts."
-
-[[coverage.exclude]]
-module = "hte_sram_*"
-text = ["else if (compare_word && (read_word != {"]
-reason = "The collar flags a read word that differs from the expected background. The SRAM models hold every word that is written, so this needs a faulty macro, which no bench can make."
 
 [[coverage.exclude]]
 module = "hte_word_packer"

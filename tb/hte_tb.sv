@@ -1358,6 +1358,51 @@ module hte_tb;
     wait_frames(100.0);
   endtask
 
+  // The stuck bit comes from the extra bench's fault model, which +sram_fault places.
+  // March C- reads every word five times, and the r0 reads see the bit.
+  task automatic run_mbist_fault();
+    logic running;
+    logic done;
+    logic [15:0] fail;
+    logic [15:0] expected;
+    realtime started;
+    int sram;
+    int address;
+    int data_bit;
+
+    if (!hte_tb_sram_pkg::fault_plusarg(sram, address, data_bit)) begin
+      error("mbist_fault needs +sram_fault=SRAM,ADDRESS,BIT");
+      finish();
+    end
+    power_on();
+    u_tap.load(IR_MBIST);
+    measure_mbist();
+    if (sram < 0 || sram >= mbist_bits - 2) begin
+      error($sformatf("+sram_fault names SRAM %0d, and the fail bits run from 0 to %0d", sram, mbist_bits - 3));
+      finish();
+    end
+    expected = 16'd1 << sram;
+
+    section($sformatf("a memory test with bit %0d of word %0d stuck at 1 in SRAM %0d", data_bit, address, sram));
+    mbist_start();
+    started = $realtime;
+    mbist_wait(started, running, fail);
+    if (running !== 1'b0 || fail !== expected)
+      error($sformatf("the memory test finished with running %b and fail bits 0x%04h, expected 0x%04h",
+                      running, fail, expected));
+    if (hte_tb_sram_pkg::fault_reads != 5)
+      error($sformatf("the memory test read the faulty word %0d times, expected 5", hte_tb_sram_pkg::fault_reads));
+
+    section("the next start clears the fail bit");
+    hte_tb_sram_pkg::fault_removed = 1'b1;
+    mbist_start();
+    u_tap.idle(4);
+    mbist_status(running, done, fail);
+    if ({running, done} !== 2'b10 || fail !== 16'h0000)
+      error($sformatf("a new run reads running %b, done %b and fail bits 0x%04h right after its start",
+                      running, done, fail));
+  endtask
+
   // group g shifts on pad cycles 4m+g counted from the first core_clk edge
   // with scan_en high
   // int' rounds to the nearest edge, so a change at an edge gets that edge's index
@@ -1628,6 +1673,7 @@ module hte_tb;
       "tap": run_tap();
       "mbist_enable": run_mbist_enable();
       "mbist_reset": run_mbist_reset();
+      "mbist_fault": run_mbist_fault();
       "scan_phase": run_scan_phase();
       "scan_shift": run_scan_shift();
       default: error($sformatf("unknown test %s", test));

@@ -23,13 +23,6 @@ module hte_tb_sram_port_watch (
     seen = 1'b0;
   end
 
-  function automatic bit has_text(input string name, input string text);
-    for (int i = 0; i + text.len() <= name.len(); i++)
-      if (name.substr(i, i + text.len() - 1) == text)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   always @(posedge clk) begin
     logic busy;
     busy = men | bist_men;

@@ -49,7 +49,7 @@ says otherwise, and come from run n7 unless another run is named. Records:
 | cells | about 30,000, ceiling 60,000 | 51,887 logic cells (LANES = 1), buffers and ties aside | sign-off size |
 | outline | die at most 7,001,400 um2 | 7,001,316 um2 (2,646 um square) | sign-off goals |
 | core utilization | 52% | 52.3% at the floorplan | scripts/utilization.py |
-| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs; 99.4% lines, 99.3% branches; 29 of 30, 20 of 20 | sign-off |
+| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.4% lines, 99.3% branches; 30 of 30, 20 of 20 | sign-off |
 | scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
 | netlist simulations | scan, MBIST, TAP on the final netlist | pass at the slow and fast corners with SDF from the sign-off SPEF (run n7; run n5 likewise) | make netlist-sims, runs/r14_closure_n4.rst |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
@@ -127,7 +127,6 @@ what was run and what was not. From run n7:
   no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
 - Scan groups of 1,209 to 2,036 flip-flops against a 15% balance (D13), stated with its cause
   and test-time cost in the specification.
-- One mutant of 30 survives in the MEL/VLC SRAM collar's compare, which needs a faulty macro.
 - Repair on the routed database cannot run: the router does not read back its own extension
   wires at off-grid macro and pad pins (DRT-1010, `runs/r11_closure_n1.rst`), so every repair
   happens in the global route stage.
