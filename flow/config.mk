@@ -116,12 +116,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # the rest is left to an ECO on the routed database (runs/r05_detailed_route.rst).
 export DETAILED_ROUTE_END_ITERATION = 10
 # Antennas are repaired on the global route (global_route_stage.tcl) with a 30% margin on the
-# ratio, and after the detailed route for what the estimate missed (43 nets in run n1). In run
-# m, rounds of repair after a congested route took it from 4 markers to 151; the routes since
-# run n1 are clean. One round took runs n3 to n5 from about 41 nets to 8; in run n6 (run n5's
-# global route, three rounds) the second round found the same 8 and changed nothing, so one
-# round stays.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# ratio, and after the detailed route for what the estimate missed (43 nets in run n1). One
+# round took runs n3 to n5 from about 41 nets to 8; in run n6 a second and third round found
+# the same 8, whose diodes the route joins above the long segment at the gate, and changed
+# nothing. In run e5 the first round left 7, three of which had no diode: the round's own
+# reroute made them. A second round gives those their diodes.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # final report
 # The flow's own drop analysis stops with a segmentation fault on run n3's database; the

@@ -449,8 +449,10 @@ if {$step eq "clocks"} {
   hte_eco_clock_slew 0.16
   hte_eco_core_skew 0.45
   hte_eco_smp_skew 0.35
-  set ::env(SLEW_MARGIN) 10
-  set ::env(CAP_MARGIN) 10
+  # The sign-off's extraction read a routed net's slew 10% above this one's (run e5: 2.797 ns
+  # against 2.55), and the second route moves nets again, so the repair keeps 25% in hand.
+  set ::env(SLEW_MARGIN) 25
+  set ::env(CAP_MARGIN) 25
   set nets_before [llength [$block getNets]]
   repair_design_helper
   utl::info FLW 981 "eco_stage: repair_design added [expr {[llength [$block getNets]] - $nets_before}] nets"
