@@ -3,7 +3,7 @@ hte_chip integration notes
 
 hte_chip is a square die of 2,646 um a side with 84 pads, 21 on each edge, a seal ring and fill. The core is 1,944 um a side. The part keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
 
-The part is not signed off. The figures below come from run n7, the closing routed database (release 1.0), and its sign-off, unless another run is named. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
+The part is not signed off. The figures below come from run e5, the closing routed database (release 1.1), and its sign-off, unless another run is named. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
 
 Pinout
 ------
@@ -183,7 +183,7 @@ Reset sequence
 Port timing
 -----------
 
-The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run n7, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
+The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run e5, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,68 +196,68 @@ The budgets of the interface reference hold at the pins against the clock that t
      - fast
    * - ``smp_data``, ``smp_valid`` setup to rising ``smp_clk``
      - at most 6.0
-     - 4.85
-     - 2.91
-     - 1.85
+     - 4.90
+     - 2.95
+     - 1.88
    * - ``smp_data``, ``smp_valid`` hold after rising ``smp_clk``
      - at most 0.0
      - -1.93
-     - -1.08
-     - -0.66
+     - -1.07
+     - -0.65
    * - rising ``smp_clk`` to ``smp_ready``, latest
      - at most 5.5
-     - 4.43
+     - 4.44
      - 2.68
-     - 1.84
+     - 1.85
    * - rising ``smp_clk`` to ``smp_ready``, earliest
      - at least 0.0
      - 4.25
      - 2.38
-     - 1.53
+     - 1.54
    * - rising ``smp_clk`` to rising ``out_clk``
      -
      - 5.17 to 5.25
-     - 3.22 to 3.28
-     - 2.26 to 2.30
+     - 3.21 to 3.27
+     - 2.25 to 2.30
    * - rising ``smp_clk`` to ``out_data``, ``out_valid``
      -
-     - 6.26 to 7.07
-     - 3.71 to 4.40
-     - 2.49 to 3.03
+     - 6.53 to 7.22
+     - 3.86 to 4.50
+     - 2.57 to 3.10
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, latest
      - at most 5.5
-     - 1.90
-     - 1.18
-     - 0.77
+     - 2.05
+     - 1.29
+     - 0.85
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, earliest
      - at least 0.0
-     - 1.01
-     - 0.44
-     - 0.18
+     - 1.28
+     - 0.59
+     - 0.28
    * - ``tms``, ``tdi`` setup to rising ``tck``
      - at most 30.0
-     - 6.19
-     - 3.64
-     - 2.25
+     - 5.89
+     - 3.47
+     - 2.15
    * - ``tms``, ``tdi`` hold after rising ``tck``
      - at most 0.0
-     - -2.88
-     - -1.62
-     - -0.93
+     - -2.89
+     - -1.63
+     - -0.94
    * - rising ``tck`` to ``tdo``, latest
      - at most 30.0
-     - 5.43
-     - 3.39
-     - 2.37
+     - 5.60
+     - 3.48
+     - 2.42
    * - rising ``tck`` to ``tdo``, earliest (TDO hold)
      -
-     - 5.09
-     - 2.98
-     - 2.00
+     - 5.27
+     - 3.07
+     - 2.05
 
-The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.18 to 1.90 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
+The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.28 to 2.05 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
 
-The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 2.00 ns, the earliest ``tdo`` change at the fast corner.
+The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 2.05 ns, the earliest ``tdo`` change at the fast corner.
 
 The models also carry arcs that the board does not need. ``smp_data[0]`` to ``smp_data[3]``, ``smp_data[6]`` and ``smp_data[7]`` have checks against ``core_clk``, which are their scan-input paths to the first flip-flop of a chain, timed in the functional view although ``scan_en`` is low there. ``spi_cs_n``, ``spi_mosi`` and ``spi_miso`` are timed against ``core_clk``, which samples them. The SPI timing at the pins is the table of the interface reference (SPI port, Timing), and ``rst_n`` has only its minimum length.
 
@@ -287,19 +287,19 @@ Each workload is simulated on the final netlist, and the sign-off computes its p
      - VSS drop
      - VDD and VSS drop at 1.25 times the power
    * - func
-     - n7
-     - 89.10 mW
-     - 0.495% (5.94 mV)
+     - e5
+     - 89.09 mW
+     - 0.496% (5.95 mV)
      - 0.408% (4.90 mV)
      - 0.62% and 0.51%
    * - shift
-     - n7
-     - 50.78 mW
-     - 0.249% (2.99 mV)
+     - e5
+     - 50.74 mW
+     - 0.248% (2.98 mV)
      - 0.205% (2.46 mV)
      - 0.31% and 0.26%
 
-The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. The func workload's drop maps are ``runs/img/n7_ir_vdd.png`` and ``runs/img/n7_ir_vss.png``. The shift figures come from ``make shift-power``, which runs the sign-off's power and IR checks on the scan shift run of the same database.
+The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. The func workload's drop maps are ``runs/img/e5_ir_vdd.png`` and ``runs/img/e5_ir_vss.png``. The shift figures come from ``make shift-power``, which runs the sign-off's power and IR checks on the scan shift run of the same database.
 
 In func mode on run n3 the clock trees took 32.6 mW, the registers 27.0 mW, the logic 7.1 mW, the SRAMs 4.4 mW and the pads 18.6 mW. In shift mode the same parts took 9.4, 16.2, 8.3, 9.1 and 8.2 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured. Run n1 gave 90.75 mW (0.52% and 0.42%) in func mode and 51.11 mW (0.27% and 0.21%) in shift mode.
 
@@ -362,7 +362,7 @@ The pins that are not scan pins keep their functional drivers in test mode: ``ou
      - Group
      - Scan input
      - Scan output
-     - Flip-flops (run n7)
+     - Flip-flops (run e5)
    * - 0
      - 0
      - ``smp_data[0]``
@@ -436,12 +436,12 @@ Hand-off views
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own with only that corner loaded, because with several corners loaded the tool merges the clock-to-output times of all of them. It is written from the func constraints without the board driver, which would add its delay to every clock pin and input, and with ``out_clk`` as an echo of ``smp_clk``, so that ``out_clk`` has a clock-to-output arc from ``smp_clk`` like the data that it forwards. A model holds setup and hold against the capturing clock, the latest clock-to-output against a 1 to 15 pF load and the clock tree delays. It holds no earliest clock-to-output, no OCV and no clock uncertainty, and it models func mode only. The test modes are timed by their SDC files.
 
-``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run n7 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
+``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run e5 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending``, and the figures are those of run n7 with sign-off parasitics. Every setup check passes in every mode and at every corner. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run n7, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners.
+Each item stands in ``signoff/pending``, and the figures are those of run e5 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run e5, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -450,24 +450,12 @@ Each item stands in ``signoff/pending``, and the figures are those of run n7 wit
    * - Item
      - Figure
      - Effect on integration
-   * - hold, shift
-     - -0.160 ns at the fast corner and -0.076 ns at the typical corner at one chain head, ``smp_data[2]`` into the first flip-flop of chain 2, timed from the ``core_clk`` pad edge
-     - a tester that changes ``smp_data[2]`` less than about 0.2 ns after the shift edge at the pad may shift a wrong bit into chain 2 at fast silicon; the netlist simulation with the input 0.0 ns after the edge passes
-   * - output hold, func
-     - -0.008 ns at the fast corner at ``out_data[15]`` against ``out_clk``
-     - the earliest change of ``out_data[15]`` after its ``out_clk`` edge is 8 ps inside the 0.0 ns window at fast silicon (Port timing gives the part's own figures)
    * - electrical
-     - 21 pins over the slew limit at the slow corner (worst 2.993 ns against 2.507 ns, on a buffer's net with antenna diodes) and 1 over the capacitance limit (308 fF against 300 fF)
-     - timing on those nets lies slightly outside the kit's characterised limits
-   * - port skew and clock pins
-     - ``smp_clk`` port registers 0.546 ns from their mean at the slow corner against 0.5 ns in func mode (the egress's ``out_data`` registers); clock-pin slew 177 ps against 150 ps at the typical corner on 3 pins (the ``tdo`` register)
-     - none beyond the figures of Port timing, which include the skew
-   * - clock insertion and skew
-     - ``core_clk`` insertion 3.398 ns and skew 0.985 ns at the slow corner (0.640 ns among the four groups), 1.445 ns and 0.378 ns at the fast corner, against 3.5 ns and 0.6 ns (``scripts/clock_report.py``)
-     - none at the pins beyond the figures of Port timing
+     - 8 pins on two nets over their slew limits at the slow corner: 2.797 ns against 2.507 ns on a net with two buffers and four antenna diodes, and 0.687 ns against the SRAM's 0.595 ns at one data input
+     - timing on those nets lies slightly outside the characterised range of the cells at the slow corner; the sign-off's setup and hold on them are met
    * - antenna
-     - 11 nets over the antenna ratio after repair, worst 487 against 200 on Metal2
-     - the GDS of run n7 is not fit for tape-out until they are repaired
+     - 7 nets over the antenna ratio after repair, worst 488 against 200 on Metal2
+     - the GDS of run e5 is not fit for tape-out until they are repaired
    * - top routing layer
      - the sign-off counts 64 nets above Metal5, which are the signal pads' own TopMetal2 bond pads. No signal wire lies above Metal5 (``scripts/top_layer_check.py``).
      - none

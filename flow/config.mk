@@ -119,8 +119,8 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # ratio, and after the detailed route for what the estimate missed (43 nets in run n1). One
 # round took runs n3 to n5 from about 41 nets to 8; in run n6 a second and third round found
 # the same 8, whose diodes the route joins above the long segment at the gate, and changed
-# nothing. In run e5 the first round left 7, three of which had no diode: the round's own
-# reroute made them. A second round gives those their diodes.
+# nothing. In run e5 the first round left 7, four of which had no diode at the failing pin:
+# the round's own reroute made them. A second round gives those their diodes.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # final report

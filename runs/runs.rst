@@ -307,3 +307,43 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - -
      - -
      - r14_closure_n4.rst
+   * - e1
+     - 33c33c6 (n7's detailed route)
+     - ECO stage on the routed database, every wire routed again, sealed GDS; sign-off with a copy of the configuration
+     - -0.153 (smp_data[0] behind a fanout buffer)
+     - -0.15
+     - met in every mode and corner
+     - -
+     - 0 router markers; 16,545 Metal2 minimum-area markers at the routing check; DRC M2.b 8; 4 antenna nets
+     - -
+     - r15_eco.rst
+   * - e2, e3
+     - 33c33c6, ebedcaa (n7's detailed route)
+     - ECO stage; stopped in the detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r15_eco.rst
+   * - e4
+     - ebedcaa (n7's databases)
+     - ECO stage into the global route database; detailed route cut off by the machine's replacement
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r15_eco.rst
+   * - e5
+     - 1469028 (flow of ebedcaa)
+     - synthesis to sealed GDS from a clean checkout, ECO stage included; whole sign-off with --record
+     - +0.235 (every mode and corner met)
+     - 0
+     - +0.075 (fast; every mode and corner met)
+     - 0
+     - 0 router markers; 7 antenna nets; DRC and LVS clean
+     - 1,071,331
+     - r15_eco.rst
