@@ -190,3 +190,6 @@ The project's own scripts pass on e5: ``scan_shift_sim.py`` (25,719 bits, no err
 ``xcheck_sim.py``, ``clock_report.py`` (hold buffers 3.33% of cell area), ``utilization.py``
 (52.32%) and ``top_layer_check.py``. ``make views`` passed its check (218 port figures per
 corner within 0.10 ps); ``make shift-power``: 50.74 mW, drop 0.248% on VDD and 0.205% on VSS.
+``make netlist-sims`` on e5's final netlist with SDF from its sign-off SPEF: scan (inputs 0.0 and
+4.0 ns after the pad edge), MBIST (clean, and with an injected fault) and TAP pass at the slow
+and fast corners.
