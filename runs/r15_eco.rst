@@ -193,3 +193,81 @@ corner within 0.10 ps); ``make shift-power``: 50.74 mW, drop 0.248% on VDD and 0
 ``make netlist-sims`` on e5's final netlist with SDF from its sign-off SPEF: scan (inputs 0.0 and
 4.0 ns after the pad edge), MBIST (clean, and with an injected fault) and TAP pass at the slow
 and fast corners.
+
+Run e6
+------
+
+Two changes from e5's findings (6d75406): a second antenna round after each detailed route,
+since four of e5's seven nets had no diode at the failing pin and came out of the first round's
+reroute; and a 25% margin, not 10%, in the clock step's slew and capacitance repair, since the
+sign-off's extraction read e5's worst slew net 10% above the stage's own and the second route
+moves nets again. ``make gds`` on a clean checkout of 6d75406 with ``NUM_CORES=12``, in 118
+minutes beside e5's sign-off; then the whole sign-off with ``--record`` on the configuration of
+the landing commit (``runs/signoff_e6.txt``).
+
+* Synthesis to the global route stage: the same databases as e5 (floorplan, placement and tree
+  databases have equal checksums in both runs' logs).
+* First detailed route: 146 antenna violations, 246 diodes, 16 nets; the second round put 27
+  diodes on them and left 3.
+* Clock step: the same core clock, smp_clk and tdo moves as e5; ``repair_design`` with the 25%
+  margin found 18 slew and 16 fanout violations and added 46 nets, less the 26 fanout buffers
+  taken out again.
+* Hold step: 30 endpoints under the margin, 10 hold buffers, delay cells ahead of all 17
+  outputs (two on six).
+* Second detailed route: no violation; antenna 9 nets after the first round, 2 after the second
+  (16 diodes). The report step reads setup +0.25 ns, core clock skew 0.429 ns, smp_clk ports
+  0.28 to 0.35 ns after the mean, and two SRAM data inputs over the macro's 0.60 ns slew limit
+  (0.80 and 0.63 ns).
+
+Sign-off of run e6 (``--record``, 40 minutes on ten jobs): SIGNOFF OPEN with 26 checks passed
+and none failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run e5
+     - run e6
+   * - setup, worst of every mode and corner
+     - +0.235 ns
+     - +0.239 ns
+   * - hold, worst of every mode and corner
+     - +0.075 ns
+     - +0.042 ns (fast, into an SRAM data input)
+   * - smp_clk port skew, slow
+     - 0.350 ns
+     - 0.357 ns
+   * - core clock insertion and skew, slow
+     - 3.103 ns, 0.455 ns
+     - 3.084 ns, 0.442 ns
+   * - electrical
+     - 8 slew pins on 2 nets, slow
+     - 3 slew pins at the slow corner, 1 at the typical corner
+   * - antenna
+     - 7 nets
+     - 2 nets
+   * - power, func; IR drop VDD and VSS
+     - 89.09 mW; 0.496%, 0.408%
+     - 89.08 mW; 0.496%, 0.408%
+   * - DRC, LVS
+     - clean
+     - clean
+
+* Antenna, 2 nets on Metal2: ``place21211/A`` at 376 (the same net and geometry as in e5, a
+  diode 1.4 um away joined by a Metal3 link) and ``hold27679/A`` at 212.5. The second round took
+  the second route from 9 nets to 2.
+* Electrical: ``A_DIN[22]`` of the second MEL/VLC SRAM at 0.886 ns against 0.595 (0.517 against
+  0.476 at the typical corner) and ``A_DIN[59]`` of sample SRAM 3 at 0.698 ns. Each net is driven
+  by a ``buf_1`` (``wire30132``, ``wire30154``) that the clock step's ``repair_design`` added with
+  the 25% margin; neither is in the global route database that the stage read, and both are in
+  its output. The repair sized them on the pin loads alone, since a net that an edit makes has
+  no parasitics until it is routed, and the route then gave each 470 to 550 um of wire. The
+  net of e5's worst slew pin now passes.
+* The project's own scripts pass on e6: ``scan_shift_sim.py`` (25,719 bits, no error),
+  ``xcheck_sim.py``, ``clock_report.py`` (hold buffers 3.33% of cell area), ``utilization.py``
+  (52.32%), ``top_layer_check.py``. ``make views`` passed its check (218 port figures per corner
+  within 0.10 ps); ``make shift-power``: 50.74 mW, drop 0.248% on VDD and 0.205% on VSS.
+
+Not done for want of time: a stage that estimates the new nets' wire before the repair sizes
+their drivers (the cause of e6's two slew misses), and diodes placed on the gate's own Metal2
+track for the net that keeps its violation through every round.

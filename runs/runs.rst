@@ -347,3 +347,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; 7 antenna nets; DRC and LVS clean
      - 1,071,331
      - r15_eco.rst
+   * - e6
+     - 6d75406
+     - synthesis to sealed GDS from a clean checkout, two antenna rounds after each detailed route; whole sign-off with --record; release 1.1
+     - +0.239 (every mode and corner met)
+     - 0
+     - +0.042 (fast; every mode and corner met)
+     - 0
+     - 0 router markers; 2 antenna nets; DRC and LVS clean
+     - 1,071,557
+     - r15_eco.rst

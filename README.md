@@ -8,45 +8,45 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run e5](runs/layout.png)
+![routed layout, run e6](runs/layout.png)
 
-**Status: not signed off.** Release 1.1 (below) is run e5: `make gds` from a clean checkout of
-commit 1469028, from synthesis through the global route stage, the guide session, the detailed
+**Status: not signed off.** Release 1.1 (below) is run e6: `make gds` from a clean checkout of
+commit 6d75406, from synthesis through the global route stage, the guide session, the detailed
 route, the ECO stage on the route's extraction (`flow/scripts/eco_stage.tcl`) and a second
-detailed route, to fill and the sealed GDS; then the whole sign-off with `--record` on the same
-commit's configuration. It ends in SIGNOFF FAIL with 24 checks passed: setup and hold are met in
-every mode and at every corner (worst +0.235 ns and +0.075 ns), the clock checks pass, DRC and
-LVS are clean, and the project's own scripts pass. Antenna (7 nets), electrical (2 nets over the
-slew limit) and the top-layer limit stay open, and slack and clocks fail only because their
-pending rows from run n7 had not yet been removed (`runs/signoff_e5.txt`, `runs/signoff.csv`).
-Every item that the sign-off or the project's own scripts still fail stands in
-`signoff/pending` with its figure (see [Open items](#open-items)). The RTL changed after the
-freeze at 55c296c for the reasons named in `doc/design_review.rst`. The floorplan is in
-`runs/floorplan.png`.
+detailed route, to fill and the sealed GDS; then the whole sign-off with `--record` on the
+configuration of the commit that landed it. It ends in SIGNOFF OPEN with 26 checks passed and
+none failed: setup and hold are met in every mode and at every corner (worst +0.239 ns and
++0.042 ns), the clock checks pass, DRC and LVS are clean, and the project's own scripts pass.
+Antenna (2 nets), electrical (two SRAM data inputs over their slew limit) and the top-layer
+limit stay open (`runs/signoff_e6.txt`, `runs/signoff.csv`). Every item that the sign-off or
+the project's own scripts still fail stands in `signoff/pending` with its figure (see
+[Open items](#open-items)). The RTL changed after the freeze at 55c296c for the reasons named in
+`doc/design_review.rst`. The floorplan is in `runs/floorplan.png`.
 
 ## Release 1.1
 
-Release 1.1 is the view set of run e5, built by `make views` from its final database (GDS with
+Release 1.1 is the view set of run e6, built by `make views` from its final database (GDS with
 seal ring and fill, LEF, Liberty at the slow, typical and fast corners, the netlist with and
 without supply pins, SPEF per corner, the SDC of each mode; `scripts/check_views.py` passes with
 218 port figures per corner within 0.10 ps), with the pad map of `doc/pad_map.rst` and the
 integration notes of `doc/integration.rst`. It is **not signed off**: antenna, electrical and
 the top-layer limit stay open after the attempts recorded in `runs/` (records r07 to r15), and
 `signoff run --release` runs only on SIGNOFF PASS, so it was not run. Release 1.0 was run n7,
-whose databases were lost with the machine that held them; run e5 replaces it.
+whose databases were lost with the machine that held them; runs e5 and e6 were built again
+from clean checkouts, and e6 replaces it.
 
 ## Targets and results
 
 Figures are at the slow corner in func mode with sign-off parasitics and 5% OCV unless a row
-says otherwise, and come from run e5 (commit 1469028) unless another run is named. Records:
-`runs/r15_eco.rst` (runs e1 to e5), `runs/r14_closure_n4.rst` (n4 to n7),
+says otherwise, and come from run e6 (commit 6d75406) unless another run is named. Records:
+`runs/r15_eco.rst` (runs e1 to e6), `runs/r14_closure_n4.rst` (n4 to n7),
 `runs/r11_closure_n1.rst` (n1, n3).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner, worst +0.235 ns (func and MBIST, slow) | sign-off slack |
-| hold, every mode | no violation | met in every mode and corner, worst +0.075 ns (fast); output hold met | sign-off slack |
-| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.350 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
+| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner, worst +0.239 ns (func and MBIST, slow) | sign-off slack |
+| hold, every mode | no violation | met in every mode and corner, worst +0.042 ns (fast); output hold met (+0.084 ns) | sign-off slack |
+| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.357 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
 | block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload |
 | ingest stalls in the sustained run | 0 | 0 | bench run workload |
 | cells | about 30,000, ceiling 60,000 | 51,887 logic cells (LANES = 1), buffers and ties aside | sign-off size |
@@ -54,15 +54,15 @@ says otherwise, and come from run e5 (commit 1469028) unless another run is name
 | core utilization | 52% | 52.3% at the floorplan | scripts/utilization.py |
 | bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.4% lines, 99.3% branches; 30 of 30, 20 of 20 | sign-off |
 | scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
-| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge), MBIST (clean and with an injected fault) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF | make netlist-sims |
+| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF; MBIST (clean and with an injected fault) passes on run e5 | make netlist-sims |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.103 ns slow, 1.405 ns fast; skew 0.455 ns slow, 0.267 ns fast | scripts/clock_report.py on sign-off SPEF |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.084 ns slow, 1.400 ns fast; skew 0.442 ns slow, 0.267 ns fast | scripts/clock_report.py on sign-off SPEF |
 | hold buffers | under 10% of cell area | 3.33% | scripts/clock_report.py |
-| power and static IR drop | 1.6% at each workload's power | func 89.09 mW, drop 0.496% VDD, 0.408% VSS (maps `runs/img/e5_ir_*.png`); shift workload in SCAN_MODE 50.74 mW, drop 0.248% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
-| global routing | no overflow | 0, and the guide session 0 | run e5 |
-| detailed routing | no marker | 0 router markers; 7 nets over the antenna ratio | sign-off routing and antenna |
+| power and static IR drop | 1.6% at each workload's power | func 89.08 mW, drop 0.496% VDD, 0.408% VSS (maps `runs/img/e6_ir_*.png`); shift workload in SCAN_MODE 50.74 mW, drop 0.248% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
+| global routing | no overflow | 0, and the guide session 0 | run e6 |
+| detailed routing | no marker | 0 router markers; 2 nets over the antenna ratio | sign-off routing and antenna |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py |
-| LVS, DRC | clean | LVS clean (432,148 instances, 71,636 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
+| LVS, DRC | clean | LVS clean (432,118 instances, 71,654 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The shift
 workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
@@ -111,18 +111,18 @@ sessions.
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure, and each record under `runs/` says
-what was run and what was not. From run e5:
+what was run and what was not. From run e6:
 
-- 7 nets over the antenna ratio (worst 488 against 200 on Metal2). On three of them the diode
-  that the repair put beside the gate is joined by the route on a higher layer than the long
-  segment at the gate; the other four have no diode at the failing pin, and turned up in the
-  repair round's own reroute. Attempts: repair on
-  the global route with a 30% margin (runs n3 to n7), three rounds after the detailed route
-  (run n6), the ECO stage's second route with one round (run e5: 7 nets, run n7: 11).
-- Electrical: 8 pins on two nets over their slew limits at the slow corner: an ``a22oi_1``
-  output whose net carries two buffers and four antenna diodes (2.797 ns against 2.507) and an
-  SRAM's ``A_DIN[43]`` (0.687 ns against the macro's 0.595). Run e5's ECO stage read the first
-  at 2.55 ns after the second route and repaired with a 10% margin; the stage now keeps 25%.
+- 2 nets over the antenna ratio on Metal2 (376 and 212.5 against 200). On the worse one the
+  diode that the repair put 1.4 um from the gate is joined by a Metal3 link, while a 400 um
+  Metal2 run reaches the gate. Attempts: repair on the global route with a 30% margin (runs n3
+  to n7), three rounds after the detailed route (run n6), one round after the ECO stage's
+  second route (run e5: 7 nets) and two rounds (run e6: 2 nets).
+- Electrical: two SRAM data inputs over the macro's slew limit, 0.886 ns against 0.595 at the
+  slow corner (0.517 against 0.476 at the typical one) and 0.698 ns. Each is driven by a
+  ``buf_1`` that the ECO stage's repair added 470 to 550 um from the pin, sized on pin loads
+  alone because a net that an edit makes has no parasitics until it is routed. Run e5, with a
+  10% margin in place of 25%, had 8 pins on two other nets.
 - The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
   no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
 - Scan groups of 1,209 to 2,036 flip-flops against a 15% balance (D13), stated with its cause
