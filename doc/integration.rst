@@ -441,7 +441,7 @@ Each Liberty model is written by ``write_timing_model`` in an OpenROAD session o
 Open items
 ----------
 
-Each item stands in ``signoff/pending``, and the figures are those of run e6 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run e6, and the scan and TAP simulations on its netlist pass at the slow and fast corners (MBIST: run e5's netlist passes at both).
+Each item stands in ``signoff/pending``, and the figures are those of run e6 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run e6, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1

@@ -271,3 +271,7 @@ and none failed.
 Not done for want of time: a stage that estimates the new nets' wire before the repair sizes
 their drivers (the cause of e6's two slew misses), and diodes placed on the gate's own Metal2
 track for the net that keeps its violation through every round.
+
+``make netlist-sims`` on e6's final netlist with SDF from its sign-off SPEF: scan (inputs 0.0 and
+4.0 ns after the pad edge), MBIST (clean, and with an injected fault) and TAP pass at the slow
+and fast corners.

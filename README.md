@@ -54,7 +54,7 @@ says otherwise, and come from run e6 (commit 6d75406) unless another run is name
 | core utilization | 52% | 52.3% at the floorplan | scripts/utilization.py |
 | bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.4% lines, 99.3% branches; 30 of 30, 20 of 20 | sign-off |
 | scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
-| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF; MBIST (clean and with an injected fault) passes on run e5 | make netlist-sims |
+| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge), MBIST (clean and with an injected fault) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF | make netlist-sims |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
 | clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.084 ns slow, 1.400 ns fast; skew 0.442 ns slow, 0.267 ns fast | scripts/clock_report.py on sign-off SPEF |
 | hold buffers | under 10% of cell area | 3.33% | scripts/clock_report.py |
