@@ -72,6 +72,10 @@ $(RESULTS)/5_route.odb:
 # database (kept as 5_4_eco_input.odb) and makes them in the global route stage's database (kept
 # as 5_4_eco_grt.odb), which then goes through the guide session and the detailed route again.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl
+# The ECO's route is the one that ships, and it gets a third antenna round where the first route
+# keeps two (flow/config.mk): in run e6 its first round left 9 nets and its second 2, each round
+# about 7 minutes. A round runs only while check_antennas finds a net.
+ECO_ANTENNA_ROUNDS = 3
 
 $(RESULTS)/5_4_eco.done: $(RESULTS)/5_route.odb flow/scripts/eco_stage.tcl
 	rm -f $@
@@ -82,7 +86,7 @@ $(RESULTS)/5_4_eco.done: $(RESULTS)/5_route.odb flow/scripts/eco_stage.tcl
 	cp $(RESULTS)/5_4_eco_hold.def $(RESULTS)/5_1_grt.def
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/macro_guides.tcl RUN_LOG_NAME_STEM=5_4_eco_macro_guides
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/load_guides.tcl RUN_LOG_NAME_STEM=5_4_eco_load_guides
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_report ECO_STEP=report CORNERS=slow
 	touch $@
 

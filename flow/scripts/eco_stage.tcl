@@ -35,8 +35,9 @@
 #     because with two corners the timer mixes the forwarded out_clk's latency between them
 #     (post_cts.tcl).
 # Step report (CORNERS=slow): extraction of the second detailed route and its report.
-# Nets that an edit makes have no parasitics until they are routed: the edits count their pins'
-# load alone.
+# Nets that an edit makes have no parasitics until they are routed. The clock step's repair gives
+# them placement estimates for a second pass (see there); the other edits count their pins' load
+# alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
 switch $step {
@@ -472,7 +473,37 @@ if {$step eq "clocks"} {
   }
   utl::info FLW 988 "eco_stage: [llength $fanout_buffers] buffers of the fanout repair taken out"
   detailed_placement
+  # Second pass. The nets that the first pass made have no parasitics, so it sized their new
+  # drivers on pin loads alone: in run e6 it split two SRAM data nets with a buf_1 each
+  # (wire30132, wire30154), which the route then gave 470 to 550 um of wire, and the sign-off
+  # read 0.886 and 0.698 ns against the macro's 0.595. Here every net gets a placement
+  # estimate and then the routed extraction again, which the unchanged nets take back, so that
+  # only the new nets keep their estimate (on run e6's database this read those two pins at 0.69
+  # and 0.67 ns, where the pin loads alone gave 0.05). The repair then runs again with the same
+  # margins, and its fanout buffers come out as before.
+  estimate_parasitics -placement
+  read_spef $spef_routed
+  utl::info FLW 989 "eco_stage: slew and capacitance with the new nets estimated, before the second pass"
+  report_check_types -max_slew -max_capacitance -violators
+  set nets_before [llength [$block getNets]]
+  repair_design_helper
+  utl::info FLW 981 "eco_stage: the second repair_design added [expr {[llength [$block getNets]] - $nets_before}] nets"
+  set fanout_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match fanout* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+      lappend fanout_buffers [$inst getName]
+    }
+  }
+  if {[llength $fanout_buffers] > 0} {
+    remove_buffers {*}$fanout_buffers
+  }
+  utl::info FLW 988 "eco_stage: [llength $fanout_buffers] buffers of the second fanout repair taken out"
+  detailed_placement
   check_placement
+  estimate_parasitics -placement
+  read_spef $spef_routed
+  utl::info FLW 989 "eco_stage: slew and capacitance with the new nets estimated, after the second pass"
+  report_check_types -max_slew -max_capacitance -violators
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clocks.odb
   exit
 }
