@@ -76,17 +76,27 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl
 # keeps two (flow/config.mk): in run e6 its first round left 9 nets and its second 2, each round
 # about 7 minutes. A round runs only while check_antennas finds a net.
 ECO_ANTENNA_ROUNDS = 3
+# and the router's own end iteration, not the first route's ten (flow/config.mk): in run e7 the
+# ECO's route held one Metal5 short between two nets from its eighth iteration to its tenth in
+# each of its four passes, where a late iteration takes seconds.
+ECO_ROUTE_END_ITERATION = 64
 
-$(RESULTS)/5_4_eco.done: $(RESULTS)/5_route.odb flow/scripts/eco_stage.tcl
-	rm -f $@
+# the ECO's edits, saved as 5_4_eco_hold.odb
+$(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_route.odb flow/scripts/eco_stage.tcl
+	rm -f $@ $(RESULTS)/5_4_eco.done
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract CORNERS=slow
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clocks ECO_STEP=clocks CORNERS=slow
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold ECO_STEP=hold CORNERS=fast
+
+# and their guide session, route and report
+$(RESULTS)/5_4_eco.done: $(RESULTS)/5_4_eco_hold.odb
+	rm -f $@
 	cp $(RESULTS)/5_4_eco_hold.odb $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_4_eco_hold.def $(RESULTS)/5_1_grt.def
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/macro_guides.tcl RUN_LOG_NAME_STEM=5_4_eco_macro_guides
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/load_guides.tcl RUN_LOG_NAME_STEM=5_4_eco_load_guides
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc MAX_REPAIR_ANTENNAS_ITER_DRT=$(ECO_ANTENNA_ROUNDS) \
+	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_report ECO_STEP=report CORNERS=slow
 	touch $@
 
