@@ -365,6 +365,35 @@ proc hte_eco_clock_slew {limit} {
     $far connect $out
     $cell setLocation [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]
     $cell setPlacementStatus PLACED
+    # Antenna diodes that the global route's repair put beside the far sink go with it. Left on
+    # the leaf net, such a diode holds the net's wire out to the far sink: in runs e6 and e7 the
+    # diode ANTENNA_263, 540 um beyond the tdo register's new buffer, kept the TCK leaf at 1.79 mm,
+    # and the sign-off read 151.7 ps against 150 at the typical corner on e7's route.
+    set kept {}
+    foreach load [$net getITerms] {
+      if {$load ne $driver && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend kept $load
+      }
+    }
+    foreach diode [$net getITerms] {
+      if {[[[$diode getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        continue
+      }
+      lassign [[$diode getInst] getLocation] ax ay
+      set to_far [expr {abs($ax - $fx) + abs($ay - $fy)}]
+      set to_rest [expr {abs($ax - $dx) + abs($ay - $dy)}]
+      foreach load $kept {
+        lassign [[$load getInst] getLocation] lx ly
+        set to_rest [expr {min($to_rest, abs($ax - $lx) + abs($ay - $ly))}]
+      }
+      if {$to_far < $to_rest} {
+        $diode disconnect
+        $diode connect $out
+        utl::info FLW 990 [format "eco clock slew: diode %s, %.0f um from %s and %.0f um from the leaf's other pins, goes to %s" \
+          [[$diode getInst] getName] [expr {$to_far / double([$block getDefUnits])}] [[$far getInst] getName] \
+          [expr {$to_rest / double([$block getDefUnits])}] "${name}_net"]
+      }
+    }
     utl::info FLW 979 [format "eco clock slew: %s at %.3f ns; %s/%s, %.0f um from its driver, gets %s halfway" \
       [get_full_name $pin] $slew [[$far getInst] getName] [[$far getMTerm] getName] [expr {$far_distance / double([$block getDefUnits])}] $name]
   }
