@@ -12,7 +12,7 @@ VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
         synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases ir-maps shift-power clean \
-        netlist-sims netlist-scan netlist-mbist netlist-tap
+        netlist-sims netlist-scan netlist-mbist netlist-tap antenna-deck
 
 # the test command: everything CI runs
 test ci:
@@ -203,6 +203,26 @@ shift-power:
 	! grep -q '^\[\[inserted\]\]' build/signoff/hte_chip_shift.toml
 	signoff run build/signoff/hte_chip_shift.toml -j 4 -D power_mode=shift \
 	  -D "power_run=test=scan_shift +period_ns=10" --only power,ir --out build/signoff/shift
+
+# The kit's antenna deck on the sealed GDS, for the I/O cells' inputs that the sign-off's antenna
+# check leaves out (their LEF has no gate area). The deck is made at run time from the kit's own,
+# in the stricter form that the sign-off's notes give: a diode counts only where the layers below
+# the judged metal join it. scripts/antenna_deck.py places each marker and fails on one in an I/O
+# cell. About 26 minutes on three threads (run e7).
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 3
+ANTENNA_FROM ?= $(RESULTS)
+antenna-deck:
+	test -f $(ANTENNA_FROM)/hte_chip.gds && test -f $(ANTENNA_FROM)/6_final.odb
+	mkdir -p build/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > build/antenna/strict.drc
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc build/antenna/strict.drc | grep -c '^>') -eq 4
+	rm -f build/antenna/antenna.lyrdb
+	klayout -b -r build/antenna/strict.drc -rd input=$(ANTENNA_FROM)/hte_chip.gds -rd topcell=hte_chip \
+	  -rd report=$(CURDIR)/build/antenna/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > build/antenna/deck.log 2>&1
+	openroad -python -no_splash -exit scripts/antenna_deck.py build/antenna/antenna.lyrdb \
+	  $(ANTENNA_FROM)/6_final.odb | tee build/antenna/report.txt
 
 # drop maps of both rails from the last whole sign-off's IR analysis
 ir-maps:
