@@ -275,3 +275,76 @@ track for the net that keeps its violation through every round.
 ``make netlist-sims`` on e6's final netlist with SDF from its sign-off SPEF: scan (inputs 0.0 and
 4.0 ns after the pad edge), MBIST (clean, and with an injected fault) and TAP pass at the slow
 and fast corners.
+
+Run e7
+------
+Two changes from e6's findings (7a82d36). The clock step's ``repair_design`` runs a second
+time after every net has a placement estimate and the routed extraction has been read again:
+the unchanged nets take their extracted parasitics back and only the nets that the first pass
+made keep an estimate. On e6's database this read the two SRAM data inputs at 0.69 and 0.67 ns
+where the pin loads alone gave 0.05, and a second pass there put a ``buf_8`` on the net and took
+them to 0.27 ns. The ECO's route also gets a third antenna round. Then 8784bc8: the ECO's route
+runs to the router's own end iteration, not the first route's ten, since the first e7 route
+held one Metal5 short between ``net26978`` and ``net26993`` (two fanout trees of the global
+route stage) from its eighth to its tenth iteration in all four passes; a late iteration takes
+seconds.
+
+Synthesis to the first detailed route were not run again: the flow's inputs up to that stage
+are those of e6 (6d75406), and e5 and e6 gave those stages equal checksums from two clean
+checkouts. The build took e6's databases and ran ``make gds`` with ``NUM_CORES=12`` from the
+ECO's extract step (36 minutes), and at 8784bc8 the guide session, route, report, finish and
+seal again on the saved edits (36 minutes).
+
+* Clock step: the same clock moves as e6. The first ``repair_design`` pass again added 46 nets,
+  less 26 fanout buffers; the second found 10 slew, 16 fanout and 3 capacitance violations,
+  inserted 32 buffers in 29 nets and kept 6 of them (``wire*``, ``buf_4`` and ``buf_8``) after
+  its 26 fanout buffers came out. With the new nets estimated, nothing but the board-facing pad
+  pins was over a limit after it.
+* Hold step: 30 endpoints, 10 hold buffers, delay cells ahead of the 17 outputs (23 in all).
+* ECO route: no marker at its twelfth iteration; antenna 135 violations, 257 diodes in the
+  first round, 9 nets and 17 diodes in the second, 2 nets and 2 diodes in the third, 0 after.
+  The report step reads setup +0.24 ns and hold +0.10 ns on its extraction, and no slew or
+  capacitance miss but the board-facing pad pins.
+
+Sign-off of run e7 (``--record``, 42 minutes on ten jobs; ``runs/signoff_e7.txt``): SIGNOFF FAIL
+with 27 checks passed. Antenna and electrical pass, and their pending rows came out (688ea9d).
+Clocks fail on one net: three TCK clock pins at 151.73 ps against 150 at the typical corner, on
+``clknet_5_7__leaf_tck_core``, the same pins that read 131.09 ps in e6. That leaf is 1.79 mm long
+in both runs: when the clock step moved the tdo register behind a new ``buf_8`` (``eco_clk_1``),
+the antenna diode ``ANTENNA_263`` that the global route's repair had put 4 um from that register
+stayed on the leaf, 643 um from its other pins, and held the leaf's wire out to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run e6
+     - run e7
+   * - setup, worst of every mode and corner
+     - +0.239 ns
+     - +0.160 ns (the same path, s4_emb to s5_codeword)
+   * - hold, worst of every mode and corner
+     - +0.042 ns
+     - +0.060 ns (fast, into an SRAM data input)
+   * - smp_clk port skew, slow
+     - 0.357 ns
+     - 0.361 ns
+   * - TCK clock-pin slew, typical
+     - 131.09 ps
+     - 151.73 ps, 3 pins over 150
+   * - electrical
+     - 3 slew pins at the slow corner, 1 at the typical corner
+     - pass
+   * - antenna
+     - 2 nets
+     - pass
+   * - DRC, LVS
+     - clean
+     - clean
+
+``make antenna-deck`` (982896f) on e7's GDS, the kit's antenna deck in the stricter form of the
+sign-off's notes, 26 minutes on three threads: 56 markers at 14 gates, none in an I/O cell (the
+inputs that the sign-off's antenna check leaves out). Two gates are standard cells
+(``u_core.u_stream.mel_fifo[0][24]`` and ``_110824_``), where the stricter deck does not count a
+diode that only a higher layer joins; the others lie inside three SRAM macros on Metal4 and
+above. The sign-off's antenna check passes on all of these nets.

@@ -357,3 +357,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; 2 antenna nets; DRC and LVS clean
      - 1,071,557
      - r15_eco.rst
+   * - e7
+     - 7a82d36 and 8784bc8 (e6's databases to the first detailed route)
+     - ECO from its extract step to sealed GDS, with a second repair pass on estimated new nets, a third antenna round and the router's own end iteration on the ECO's route; whole sign-off with --record (SIGNOFF FAIL: TCK clock-pin slew 151.73 ps against 150, typical)
+     - +0.160 (every mode and corner met)
+     - 0
+     - +0.060 (fast; every mode and corner met)
+     - 0
+     - 0 router markers; antenna and electrical pass; DRC and LVS clean
+     - 1,071,680
+     - r15_eco.rst
