@@ -12,7 +12,7 @@ VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
         synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases ir-maps shift-power clean \
-        netlist-sims netlist-scan netlist-mbist netlist-tap antenna-deck
+        netlist-sims netlist-scan netlist-mbist netlist-tap antenna-deck port-table
 
 # the test command: everything CI runs
 test ci:
@@ -160,6 +160,10 @@ views:
 	done
 	$(MAKE) pad-map
 	python3 scripts/check_views.py $(VIEWS) --table $(VIEWS)/hte_chip_port_timing.csv | tee $(VIEWS)/check.log
+
+# the port timing table of doc/integration.rst from the same view set (RUN_NAME: the run's name, as e8)
+port-table:
+	python3 scripts/port_table.py $(VIEWS)/hte_chip_port_timing.csv doc/integration.rst $(RUN_NAME)
 
 # pad map of the same run, into the documents and the view set
 pad-map:
