@@ -342,9 +342,72 @@ stayed on the leaf, 643 um from its other pins, and held the leaf's wire out to 
      - clean
      - clean
 
-``make antenna-deck`` (982896f) on e7's GDS, the kit's antenna deck in the stricter form of the
-sign-off's notes, 26 minutes on three threads: 56 markers at 14 gates, none in an I/O cell (the
+The kit's antenna deck in the stricter form of the sign-off's notes, on e7's GDS, with the
+commands that ``make antenna-deck`` runs since 982896f, 26 minutes on three threads: 56 markers at 12 places, none in an I/O cell (the
 inputs that the sign-off's antenna check leaves out). Two gates are standard cells
 (``u_core.u_stream.mel_fifo[0][24]`` and ``_110824_``), where the stricter deck does not count a
 diode that only a higher layer joins; the others lie inside three SRAM macros on Metal4 and
 above. The sign-off's antenna check passes on all of these nets.
+
+Run e8
+------
+One change from e7's finding (d911eb4): when the clock step puts a buffer ahead of a clock
+sink far from its leaf driver, the antenna diodes that lie nearer that sink than the leaf's
+other pins move to the buffer's net with it. In e8's clock step ``ANTENNA_263`` (4 um from the
+tdo register, 643 um from the leaf's other pins) moved to ``eco_clk_1_net``. The build took e7's
+databases (e6's to the first detailed route, which the change does not touch) and ran
+``make gds`` with ``NUM_CORES=12`` from the ECO's extract step, 36 minutes.
+
+* Clock step: the same moves and both repair passes as e7 (46 and 32 buffers inserted, 26 fanout
+  buffers out after each).
+* Hold step: 30 endpoints, 10 hold buffers, 23 delay cells ahead of the 17 outputs.
+* ECO route: one marker from the sixth iteration to the eleventh, none at the twelfth (with
+  the first route's end of ten it would have stopped with the marker); antenna 135 violations
+  and 260 diodes in the first round, 8 nets and 21 diodes in the second, none after. The
+  report step reads setup +0.24 ns and hold +0.09 ns on its extraction, core clock skew 0.455 ns.
+
+Sign-off of run e8 (``--record``, 37 minutes on ten jobs; ``runs/signoff_e8.txt``,
+``runs/signoff.csv``): **SIGNOFF OPEN with 28 checks passed and none failed**. The one open item
+is the top-layer limit, whose pending row says why the limit misstates the requirements for a
+part with a pad ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run e6
+     - run e8
+   * - setup, worst of every mode and corner
+     - +0.239 ns
+     - +0.233 ns (smp_ready output, func and MBIST, slow); +0.294 ns between registers
+   * - hold, worst of every mode and corner
+     - +0.042 ns
+     - +0.059 ns (fast, into an SRAM data input); output hold +0.083 ns
+   * - smp_clk port skew, slow
+     - 0.357 ns
+     - 0.351 ns
+   * - TCK clock-pin slew, typical
+     - 131.09 ps
+     - 106.84 ps
+   * - electrical
+     - 3 slew pins at the slow corner, 1 at the typical corner
+     - pass
+   * - antenna
+     - 2 nets
+     - pass
+   * - power, func; IR drop VDD and VSS
+     - 89.08 mW; 0.496%, 0.408%
+     - 89.08 mW; 0.495%, 0.408%
+   * - DRC, LVS
+     - clean
+     - clean (LVS 432,089 instances, 71,660 nets, 68 ports)
+
+The project's own scripts pass on e8 (``make own-checks``): ``scan_shift_sim.py`` (8 chains of
+604 to 1,018 flops, 25,719 bits, no error), ``xcheck_sim.py``, ``clock_report.py`` (insertion
+3.133 ns slow and 1.421 ns fast, skew 0.474 ns and 0.283 ns, hold buffers 3.33% of cell area),
+``utilization.py`` (52.32%) and ``top_layer_check.py``. ``make views`` passed its check (218
+port figures per corner within 0.10 ps), and ``make port-table RUN_NAME=e8`` wrote the
+integration notes' port table from those views. ``make antenna-deck`` on e8's GDS: 76 markers
+at 16 places, none in an I/O cell; three are standard cells (``_110824_``, ``hold29308``
+and ``u_core.u_stream.mel_fifo[0][24]``) and the others lie inside four SRAM macros. The sign-off's
+antenna check passes on all of these nets; the markers were not examined further.

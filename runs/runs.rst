@@ -367,3 +367,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; antenna and electrical pass; DRC and LVS clean
      - 1,071,680
      - r15_eco.rst
+   * - e8
+     - d911eb4 (e6's databases to the first detailed route)
+     - ECO from its extract step to sealed GDS, antenna diodes moving with a far clock sink to its new buffer; whole sign-off with --record (SIGNOFF OPEN, 28 passed, none failed: the top-layer limit alone open); release 1.2
+     - +0.233 (every mode and corner met)
+     - 0
+     - +0.059 (fast; every mode and corner met)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC and LVS clean
+     - 1,071,712
+     - r15_eco.rst

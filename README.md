@@ -8,45 +8,46 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run e6](runs/layout.png)
+![routed layout, run e8](runs/layout.png)
 
-**Status: not signed off.** Release 1.1 (below) is run e6: `make gds` from a clean checkout of
-commit 6d75406, from synthesis through the global route stage, the guide session, the detailed
-route, the ECO stage on the route's extraction (`flow/scripts/eco_stage.tcl`) and a second
-detailed route, to fill and the sealed GDS; then the whole sign-off with `--record` on the
-configuration of the commit that landed it. It ends in SIGNOFF OPEN with 26 checks passed and
-none failed: setup and hold are met in every mode and at every corner (worst +0.239 ns and
-+0.042 ns), the clock checks pass, DRC and LVS are clean, and the project's own scripts pass.
-Antenna (2 nets), electrical (two SRAM data inputs over their slew limit) and the top-layer
-limit stay open (`runs/signoff_e6.txt`, `runs/signoff.csv`). Every item that the sign-off or
-the project's own scripts still fail stands in `signoff/pending` with its figure (see
-[Open items](#open-items)). The RTL changed after the freeze at 55c296c for the reasons named in
-`doc/design_review.rst`. The floorplan is in `runs/floorplan.png`.
+**Status: not signed off.** Release 1.2 (below) is run e8: the flow of commit d911eb4 from
+synthesis through the global route stage, the guide session, the detailed route, the ECO stage on
+the route's extraction (`flow/scripts/eco_stage.tcl`) and a second detailed route, to fill and
+the sealed GDS; then the whole sign-off with `--record` on the configuration of the commit that
+landed it. Stages up to the first detailed route were taken from run e6's build, since their
+inputs did not change after it (`runs/r15_eco.rst`). It ends in SIGNOFF OPEN with 28 checks
+passed and **none failed**: setup and hold are met in every mode and at every corner (worst
++0.233 ns and +0.059 ns), the clock, electrical and antenna checks pass, DRC and LVS are clean,
+and the project's own scripts pass (`runs/signoff_e8.txt`, `runs/signoff.csv`). The one open
+check is the locked top-layer limit, which counts the ports' TopMetal2 bond pads and so
+misstates the requirements for a part with a pad ring; with it, the scan group balance (D13)
+stands in `signoff/pending` (see [Open items](#open-items)). The RTL changed after the freeze at
+55c296c for the reasons named in `doc/design_review.rst`. The floorplan is in
+`runs/floorplan.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the view set of run e6, built by `make views` from its final database (GDS with
+Release 1.2 is the view set of run e8, built by `make views` from its final database (GDS with
 seal ring and fill, LEF, Liberty at the slow, typical and fast corners, the netlist with and
 without supply pins, SPEF per corner, the SDC of each mode; `scripts/check_views.py` passes with
 218 port figures per corner within 0.10 ps), with the pad map of `doc/pad_map.rst` and the
-integration notes of `doc/integration.rst`. It is **not signed off**: antenna, electrical and
-the top-layer limit stay open after the attempts recorded in `runs/` (records r07 to r15), and
-`signoff run --release` runs only on SIGNOFF PASS, so it was not run. Release 1.0 was run n7,
-whose databases were lost with the machine that held them; runs e5 and e6 were built again
-from clean checkouts, and e6 replaces it.
+integration notes of `doc/integration.rst`. It is **not signed off**: the sign-off ends in
+SIGNOFF OPEN on the top-layer limit, and `signoff run --release` runs only on SIGNOFF PASS, so it
+was not run. Release 1.1 was run e6, whose antenna and electrical misses e7 and e8 closed;
+release 1.0 was run n7, whose databases were lost with the machine that held them.
 
 ## Targets and results
 
 Figures are at the slow corner in func mode with sign-off parasitics and 5% OCV unless a row
-says otherwise, and come from run e6 (commit 6d75406) unless another run is named. Records:
-`runs/r15_eco.rst` (runs e1 to e6), `runs/r14_closure_n4.rst` (n4 to n7),
+says otherwise, and come from run e8 (commit d911eb4) unless another run is named. Records:
+`runs/r15_eco.rst` (runs e1 to e8), `runs/r14_closure_n4.rst` (n4 to n7),
 `runs/r11_closure_n1.rst` (n1, n3).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner, worst +0.239 ns (func and MBIST, slow) | sign-off slack |
-| hold, every mode | no violation | met in every mode and corner, worst +0.042 ns (fast); output hold met (+0.084 ns) | sign-off slack |
-| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.357 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
+| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner, worst +0.233 ns at the smp_ready output and +0.294 ns between registers (func and MBIST, slow) | sign-off slack |
+| hold, every mode | no violation | met in every mode and corner, worst +0.059 ns (fast); output hold met (+0.083 ns) | sign-off slack |
+| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.351 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
 | block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload |
 | ingest stalls in the sustained run | 0 | 0 | bench run workload |
 | cells | about 30,000, ceiling 60,000 | 51,887 logic cells (LANES = 1), buffers and ties aside | sign-off size |
@@ -56,13 +57,13 @@ says otherwise, and come from run e6 (commit 6d75406) unless another run is name
 | scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
 | netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge), MBIST (clean and with an injected fault) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF | make netlist-sims |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.084 ns slow, 1.400 ns fast; skew 0.442 ns slow, 0.267 ns fast | scripts/clock_report.py on sign-off SPEF |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.133 ns slow, 1.421 ns fast; skew 0.474 ns slow, 0.283 ns fast | scripts/clock_report.py on sign-off SPEF |
 | hold buffers | under 10% of cell area | 3.33% | scripts/clock_report.py |
-| power and static IR drop | 1.6% at each workload's power | func 89.08 mW, drop 0.496% VDD, 0.408% VSS (maps `runs/img/e6_ir_*.png`); shift workload in SCAN_MODE 50.74 mW, drop 0.248% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
-| global routing | no overflow | 0, and the guide session 0 | run e6 |
-| detailed routing | no marker | 0 router markers; 2 nets over the antenna ratio | sign-off routing and antenna |
+| power and static IR drop | 1.6% at each workload's power | func 89.08 mW, drop 0.495% VDD, 0.408% VSS (maps `runs/img/e8_ir_*.png`); shift workload in SCAN_MODE 50.74 mW, drop 0.248% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
+| global routing | no overflow | 0, and the guide session 0 | run e8 |
+| detailed routing | no marker | 0 router markers; 0 nets over the antenna ratio; the kit's antenna deck in the stricter form finds no marker in an I/O cell, whose inputs the sign-off does not judge | sign-off routing and antenna; make antenna-deck |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py |
-| LVS, DRC | clean | LVS clean (432,118 instances, 71,654 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
+| LVS, DRC | clean | LVS clean (432,089 instances, 71,660 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The shift
 workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
@@ -89,7 +90,7 @@ on the placed database and the floorplan check.
 
 Other targets: `make synth floorplan place cts route final` (flow stages, in `build/orfs`; `route` includes the guide session),
 `make gds` (seal ring and fill, `flow/scripts/seal_fill.py`), `make views` (hand-off views and their check), `make pad-map`, `make pictures`, `make signoff` (rebuild from the checkout, then the whole
-sign-off and the project's own checks), `make shift-power` (power and IR of the shift workload), `make ir-maps` (drop map per rail), `make netlist-sims` (scan, MBIST and TAP simulations on the final netlist with SDF per corner), `make cases` (regenerate the bench vectors).
+sign-off and the project's own checks), `make shift-power` (power and IR of the shift workload), `make ir-maps` (drop map per rail), `make netlist-sims` (scan, MBIST and TAP simulations on the final netlist with SDF per corner), `make antenna-deck` (the kit's antenna deck on the sealed GDS, for the I/O cells' inputs), `make port-table RUN_NAME=...` (the integration notes' port timing table from the view set), `make cases` (regenerate the bench vectors).
 
 `build/` is a scratch folder; link it to a folder under `/var/cache` to keep results between
 sessions.
@@ -111,22 +112,20 @@ sessions.
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure, and each record under `runs/` says
-what was run and what was not. From run e6:
+what was run and what was not. From run e8:
 
-- 2 nets over the antenna ratio on Metal2 (376 and 212.5 against 200). On the worse one the
-  diode that the repair put 1.4 um from the gate is joined by a Metal3 link, while a 400 um
-  Metal2 run reaches the gate. Attempts: repair on the global route with a 30% margin (runs n3
-  to n7), three rounds after the detailed route (run n6), one round after the ECO stage's
-  second route (run e5: 7 nets) and two rounds (run e6: 2 nets).
-- Electrical: two SRAM data inputs over the macro's slew limit, 0.886 ns against 0.595 at the
-  slow corner (0.517 against 0.476 at the typical one) and 0.698 ns. Each is driven by a
-  ``buf_1`` that the ECO stage's repair added 470 to 550 um from the pin, sized on pin loads
-  alone because a net that an edit makes has no parasitics until it is routed. Run e5, with a
-  10% margin in place of 25%, had 8 pins on two other nets.
 - The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
   no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
 - Scan groups of 1,209 to 2,036 flip-flops against a 15% balance (D13), stated with its cause
   and test-time cost in the specification.
+- The sign-off's antenna check does not judge the inputs of the I/O cells (`sg13g2_IOPadOut16mA`,
+  and the bond pads), whose LEF has no gate area. `make antenna-deck` stands in for those
+  nets: it runs the kit's KLayout antenna deck, in the stricter form that the sign-off's notes
+  give, on the sealed GDS, and `scripts/antenna_deck.py` fails on any marker in an I/O cell. On
+  run e8 it found 76 markers and none in an I/O cell. The others lie on three standard-cell
+  gates and inside four SRAM macros; the stricter deck does not count a diode that only a
+  higher layer joins, and the sign-off's antenna check passes those nets. They were not
+  examined further (`runs/r15_eco.rst`).
 - The detailed router of this OpenROAD cannot read back its own routed database (DRT-1010 on
   56 nets at off-grid macro and pad pins, then 708,576 violations, `runs/r15_eco.rst`), so the
   ECO stage makes its edits in the global route stage's database and the design is routed
