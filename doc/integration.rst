@@ -293,8 +293,8 @@ Each workload is simulated on the final netlist, and the sign-off computes its p
      - 0.408% (4.89 mV)
      - 0.62% and 0.51%
    * - shift
-     - e6
-     - 50.74 mW
+     - e8
+     - 50.75 mW
      - 0.248% (2.98 mV)
      - 0.205% (2.46 mV)
      - 0.31% and 0.26%
@@ -441,7 +441,7 @@ Each Liberty model is written by ``write_timing_model`` in an OpenROAD session o
 Open items
 ----------
 
-Each item stands in ``signoff/pending``, and the figures are those of run e8 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run e8. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run e8.
+Each item stands in ``signoff/pending``, and the figures are those of run e8 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run e8, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run e8.
 
 .. list-table::
    :header-rows: 1

@@ -411,3 +411,7 @@ integration notes' port table from those views. ``make antenna-deck`` on e8's GD
 at 16 places, none in an I/O cell; three are standard cells (``_110824_``, ``hold29308``
 and ``u_core.u_stream.mel_fifo[0][24]``) and the others lie inside four SRAM macros. The sign-off's
 antenna check passes on all of these nets; the markers were not examined further.
+``make shift-power`` on e8: 50.75 mW, drop 0.248% on VDD and 0.205% on VSS. ``make
+netlist-sims`` on e8's final netlist with SDF from its sign-off SPEF: scan (inputs 0.0 and 4.0 ns
+after the pad edge), MBIST (clean, and with an injected fault that sets exactly the faulty
+macro's fail bit) and TAP pass at the slow and fast corners.

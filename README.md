@@ -59,7 +59,7 @@ says otherwise, and come from run e8 (commit d911eb4) unless another run is name
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
 | clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.133 ns slow, 1.421 ns fast; skew 0.474 ns slow, 0.283 ns fast | scripts/clock_report.py on sign-off SPEF |
 | hold buffers | under 10% of cell area | 3.33% | scripts/clock_report.py |
-| power and static IR drop | 1.6% at each workload's power | func 89.08 mW, drop 0.495% VDD, 0.408% VSS (maps `runs/img/e8_ir_*.png`); shift workload in SCAN_MODE 50.74 mW, drop 0.248% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
+| power and static IR drop | 1.6% at each workload's power | func 89.08 mW, drop 0.495% VDD, 0.408% VSS (maps `runs/img/e8_ir_*.png`); shift workload in SCAN_MODE 50.75 mW, drop 0.248% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
 | global routing | no overflow | 0, and the guide session 0 | run e8 |
 | detailed routing | no marker | 0 router markers; 0 nets over the antenna ratio; the kit's antenna deck in the stricter form finds no marker in an I/O cell, whose inputs the sign-off does not judge | sign-off routing and antenna; make antenna-deck |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py |
