@@ -415,3 +415,13 @@ antenna check passes on all of these nets; the markers were not examined further
 netlist-sims`` on e8's final netlist with SDF from its sign-off SPEF: scan (inputs 0.0 and 4.0 ns
 after the pad edge), MBIST (clean, and with an injected fault that sets exactly the faulty
 macro's fail bit) and TAP pass at the slow and fast corners.
+
+Clean rebuild of e8 (run e8c): ``make gds NUM_CORES=12`` on a clean checkout of d2fe1da, from
+synthesis to the sealed GDS, in 91 minutes. Floorplan, placement and tree databases and the first
+detailed route (``5_4_eco_input.odb``) are byte-identical to those that e8 took from e6's build;
+the global route stage's database differs from e6's in 1,830 bytes of object flags that the route
+does not read, and the ECO step databases differ by the same bytes and are the same size. The
+final database, its DEF and its netlist are byte-identical to e8's (``6_final.odb`` sha1
+0e229680...). The sealed GDS differs in byte order and time stamps; read with KLayout, each of its
+58 layers has the same number of shapes with the same sum of box coordinates as e8's. The
+sign-off was not run on e8c for want of time: its databases are e8's.

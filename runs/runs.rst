@@ -377,3 +377,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; 0 antenna nets; DRC and LVS clean
      - 1,071,712
      - r15_eco.rst
+   * - e8c
+     - d2fe1da (clean checkout)
+     - synthesis to sealed GDS; final database, DEF and netlist byte-identical to e8, GDS with the same shapes on every layer; sign-off not run again
+     - as e8
+     - as e8
+     - as e8
+     - 0
+     - as e8
+     - as e8
+     - r15_eco.rst

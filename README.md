@@ -15,7 +15,9 @@ synthesis through the global route stage, the guide session, the detailed route,
 the route's extraction (`flow/scripts/eco_stage.tcl`) and a second detailed route, to fill and
 the sealed GDS; then the whole sign-off with `--record` on the configuration of the commit that
 landed it. Stages up to the first detailed route were taken from run e6's build, since their
-inputs did not change after it (`runs/r15_eco.rst`). It ends in SIGNOFF OPEN with 28 checks
+inputs did not change after it; `make gds` from a clean checkout of d2fe1da (run e8c) then gave
+a final database, DEF and netlist byte-identical to e8's and a GDS with the same shapes on every
+layer (`runs/r15_eco.rst`). It ends in SIGNOFF OPEN with 28 checks
 passed and **none failed**: setup and hold are met in every mode and at every corner (worst
 +0.233 ns and +0.059 ns), the clock, electrical and antenna checks pass, DRC and LVS are clean,
 and the project's own scripts pass (`runs/signoff_e8.txt`, `runs/signoff.csv`). The one open
