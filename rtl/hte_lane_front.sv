@@ -365,13 +365,15 @@ module hte_lane_front (
     else if (advance)
       s5_valid <= s4_valid;
 
-  // a missing second quad is not coded
+  // a missing second quad is not coded, and its codeword is cleared as well as its length
+  // because stage 6 packs the U-VLC bits straight above the codewords
   always_ff @(posedge clk)
     if (advance) begin
       s5_value <= s4_value;
       s5_sig <= s4_sig;
       s5_bound <= s4_bound;
-      s5_codeword <= codeword;
+      s5_codeword[0] <= codeword[0];
+      s5_codeword[1] <= s4_q1_present ? codeword[1] : 7'd0;
       s5_codeword_length[0] <= codeword_length[0];
       s5_codeword_length[1] <= s4_q1_present ? codeword_length[1] : 3'd0;
       s5_known <= known;
