@@ -41,6 +41,8 @@ module hte_spi (
   logic        cs_n;
   logic        mosi;
   logic        sclk_previous;
+  logic        deselect_seen;
+  logic        selected;
   logic        sclk_rise;
   logic [4:0]  bit_count;
   logic [22:0] shift_in;
@@ -65,14 +67,25 @@ module hte_spi (
       sclk_previous <= sclk;
   end
 
-  assign sclk_rise = sclk & ~sclk_previous & ~cs_n;
+  // A frame is taken only once spi_cs_n has been seen high since reset, so that the rest of a
+  // frame cut by rst_n is lost. The synchronizer reads 0 until it has sampled the pins, so
+  // the first 1 on cs_n and every edge counted after it are real.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      deselect_seen <= 1'b0;
+    else if (cs_n)
+      deselect_seen <= 1'b1;
+  end
+
+  assign selected = ~cs_n & deselect_seen;
+  assign sclk_rise = sclk & ~sclk_previous & selected;
 
   // frame bit counter, saturating after the data phase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_count <= 5'd0;
       shift_in <= 23'd0;
-    end else if (cs_n) begin
+    end else if (!selected) begin
       bit_count <= 5'd0;
     end else if (sclk_rise) begin
       shift_in <= {shift_in[21:0], mosi};
@@ -108,7 +121,7 @@ module hte_spi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       shift_out <= 16'd0;
-    else if (cs_n)
+    else if (!selected)
       shift_out <= 16'd0;
     else if (sclk_rise && bit_count == 5'd7 && command[7])
       shift_out <= read_data;
