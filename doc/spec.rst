@@ -1,7 +1,7 @@
 hte_chip specification
 ======================
 
-hte_chip is a standalone encoder for the cleanup pass of High-Throughput JPEG 2000 (Rec. ITU-T T.814 | ISO/IEC 15444-15), built in IHP SG13G2. It sits beside a camera FPGA, which runs the wavelet, the quantizer and rate control and sends quantized code-blocks of up to 4,096 samples. For every block the part measures the exact length of the cleanup segment at each candidate bit-plane (two with one lane), codes the finest candidate that fits the block's byte budget, and returns the segment and its length. The coder follows clause 7 of the standard exactly (quads, MEL, CxtVLC, U-VLC, MagSgn and the termination of the segment). Its code tables are normative data of the standard and are typed into the RTL and the model with a citation of their table.
+hte_chip is a standalone encoder for the cleanup pass of High-Throughput JPEG 2000 (Rec. ITU-T T.814 | ISO/IEC 15444-15), built in IHP SG13G2. It sits beside a camera FPGA, which runs the wavelet, the quantizer and rate control and sends quantized code-blocks of up to 4,096 samples. For every block the part measures the exact length of the cleanup segment at each candidate bit-plane (two with one lane), codes the finest candidate that fits the block's byte budget, and returns the segment and its length. The coder follows clause 7 of the standard exactly (quads, MEL, CxtVLC, U-VLC, MagSgn and the termination of the segment). An unfinished MEL run is closed with a 1 bit. The MagSgn stream is filled with 1 bits to a byte boundary, and a final 0xFF byte is dropped. The last partial MEL and VLC bytes are merged into one byte, counted as VLC, when the bits that both define agree, the result is not 0xFF and the VLC byte that holds the low Scup nibble is complete. Otherwise each is written on its own, with the MEL byte padded with 0 bits. Its code tables are normative data of the standard and are typed into the RTL and the model with a citation of their table.
 
 The core runs at 118 MHz (8.474 ns) and is one flat level with nine SRAMs inside a ring of 84 pads. The sign-off level, the top module and the Verilog top are all named ``hte_chip``. The samples arrive on a 32-bit source-synchronous port at 100 MHz, and the segments leave on a 16-bit port that echoes the same clock. An SPI slave gives access to control and status registers, and an IEEE 1149.1 TAP gives boundary scan, scan mode and memory BIST.
 
@@ -112,7 +112,7 @@ When no candidate meets both caps there is no sweep 3. The block produces an emp
 Lanes
 -----
 
-Each lane (``hte_lane``) contains decoding and plane shift, significance, context, the exponent predictor, CxtVLC and U-VLC coding, the adaptive MEL coder, the VLC packer, the MagSgn packer with bit-stuffing, length accounting and the row store. With more than one lane, the lanes run in lockstep on the same quad pair and differ only in their plane, and only lane 0 codes in sweep 3 while the others are clock-gated. With ``LANES = 1`` the single lane codes plane ``base`` in sweep 1, ``base + 1`` in sweep 2 and the selected plane in sweep 3.
+Each lane (``hte_lane``) contains decoding and plane shift, significance, context, the exponent predictor, CxtVLC and U-VLC coding, the adaptive MEL coder, the VLC packer, the MagSgn packer with bit-stuffing, length accounting and the row store. With more than one lane, the lanes run in lockstep on the same quad pair and differ only in their plane, and only lane 0 codes in sweep 3. The others take no pair in sweep 3, so a lane that is clock-gated never holds work. With ``LANES = 1`` the single lane codes plane ``base`` in sweep 1, ``base + 1`` in sweep 2 and the selected plane in sweep 3.
 
 The MagSgn packer is the hardest unit. It appends up to 128 bits per cycle (eight samples of up to 15 magnitude bits and a sign) and stuffs a zero bit after every 0xFF byte. The packer's loop carries only the unstuffed bit count. Stuffing is resolved byte by byte in a pipelined stage whose state from one cycle to the next is a single value d from 0 to 14, the distance from the end of the unstuffed data back to the start of the last 8-bit byte. From 8 upward it also says that this byte was 0xFF and that the 7-bit byte after it holds ``d - 8`` bits. The byte boundaries of a pair are computed ahead for each of the 15 entry states, and the real state selects one of them at the end. The other one-cycle loops are the MEL state (up to three symbols per cycle) and the VLC bit position. Everything else is feed-forward.
 

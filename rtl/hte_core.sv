@@ -102,7 +102,7 @@ module hte_core
   logic [63:0]            rd_odd;
 
   // sequencer to lanes
-  logic                   lane_valid;
+  logic [LANES-1:0]       lane_valid;
   logic                   lane_hold;
   logic                   lane_first;
   logic                   lane_last;

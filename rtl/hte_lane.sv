@@ -139,7 +139,7 @@ module hte_lane (
     .vlc_len    (vlc_len)
   );
 
-  // Every lane codes every sweep the same way; only the stream buffer looks at lane_code.
+  // A lane codes every sweep that it takes the same way; only the stream buffer looks at lane_code.
   logic unused_code;
   assign unused_code = lane_code;
 

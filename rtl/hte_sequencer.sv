@@ -19,7 +19,7 @@ module hte_sequencer
   input  logic [63:0]            rd_odd,
 
   // lanes
-  output logic                   lane_valid,
+  output logic [LANES-1:0]       lane_valid,
   output logic                   lane_first,
   output logic                   lane_last,
   output logic                   lane_row_first,
@@ -143,6 +143,7 @@ module hte_sequencer
   pair_tag_t hold_tag;
   logic      primed;
   logic      sweep_busy;
+  logic      pair_valid;
   logic      consume;
 
   assign read_last = (group == group_last) & (pair_row == pair_last);
@@ -319,7 +320,7 @@ module hte_sequencer
   logic load_from_capture;
   logic capture_to_skid;
 
-  assign block = lane_hold | (hold_valid & ~lane_valid);
+  assign block = lane_hold | (hold_valid & ~pair_valid);
   assign lane_load = ~block;
   assign load_from_skid = lane_load & skid_valid;
   assign load_from_capture = lane_load & ~skid_valid & capture_valid;
@@ -383,8 +384,15 @@ module hte_sequencer
   logic             sweep_end;
 
   assign prime = hold_valid & hold_tag.first & ~primed & ~sweep_busy & ~flushing;
-  assign lane_valid = hold_valid & (~hold_tag.first | primed);
-  assign consume = lane_valid & ~lane_hold;
+  assign pair_valid = hold_valid & (~hold_tag.first | primed);
+  assign consume = pair_valid & ~lane_hold;
+
+  // Lanes 1 and up take no pairs in the coding sweep, so they hold no work while their
+  // clock enable is low. A pair taken there could be frozen by a gate_en write and come
+  // out as a stale done in the next sweep.
+  for (genvar k = 0; k < LANES; k++) begin : g_valid
+    assign lane_valid[k] = pair_valid & (~lane_code | (k == 0));
+  end
 
   assign done_needed = sweep_code ? LANES'(1) : {LANES{1'b1}};
   assign sweep_end = sweep_busy & (((done_seen | done_now) & done_needed) == done_needed);
