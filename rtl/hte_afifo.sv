@@ -8,13 +8,15 @@ module hte_afifo #(
   input  logic                wr_en,
   input  logic [WIDTH-1:0]    wr_data,
   output logic [DEPTH_BITS:0] wr_level,
+  output logic                wr_far_zero,
 
   input  logic                rd_clk,
   input  logic                rd_rst_n,
   input  logic                rd_clear,
   input  logic                rd_en,
   output logic [WIDTH-1:0]    rd_data,
-  output logic                rd_empty
+  output logic                rd_empty,
+  output logic                rd_far_zero
 );
 
   localparam int DEPTH = 1 << DEPTH_BITS;
@@ -96,5 +98,9 @@ module hte_afifo #(
 
   assign rd_empty = (wr_gray_at_rd == rd_gray);
   assign rd_data = memory[rd_bin[DEPTH_BITS-1:0]];
+
+  // other side's pointer seen at 0
+  assign wr_far_zero = (rd_gray_at_wr == '0);
+  assign rd_far_zero = (wr_gray_at_rd == '0);
 
 endmodule

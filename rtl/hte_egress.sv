@@ -53,9 +53,15 @@ module hte_egress
   logic release_q;
   logic request_ack;
   logic core_clear;
+  logic pointer_clear;
 
   assign clear_request = soft_reset | mbist_hold;
   assign core_clear = clear_request | request_q | release_q;
+
+  // The write pointer is cleared only once the port side has acknowledged and holds its clear.
+  // The step to 0 changes several Gray bits at once, and seen outside that clear it would make
+  // the port side send stale words.
+  assign pointer_clear = request_q & request_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,6 +83,8 @@ module hte_egress
   // clear handshake, port side
   logic request_at_smp;
   logic request_seen;
+  logic pointer_wait;
+  logic write_zero;
   logic smp_clear;
 
   hte_sync #(.WIDTH(1)) u_sync_request (
@@ -100,7 +108,15 @@ module hte_egress
       request_seen <= 1'b1;
   end
 
-  assign smp_clear = request_at_smp | ~request_seen;
+  // after the request falls the clear is held until the cleared write pointer has crossed
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n)
+      pointer_wait <= 1'b0;
+    else
+      pointer_wait <= request_at_smp | (pointer_wait & ~write_zero);
+  end
+
+  assign smp_clear = request_at_smp | (pointer_wait & ~write_zero) | ~request_seen;
 
   // beat fifo
   logic               push;
@@ -113,20 +129,24 @@ module hte_egress
 
   assign fifo_room = (fifo_level < (FIFO_BITS + 1)'(FIFO_DEPTH));
 
+  /* verilator lint_off PINCONNECTEMPTY */
   hte_afifo #(.WIDTH(16), .DEPTH_BITS(FIFO_BITS)) u_fifo (
-    .wr_clk   (clk),
-    .wr_rst_n (rst_n),
-    .wr_clear (core_clear),
-    .wr_en    (push),
-    .wr_data  (push_data),
-    .wr_level (fifo_level),
-    .rd_clk   (smp_clk),
-    .rd_rst_n (smp_rst_n),
-    .rd_clear (smp_clear),
-    .rd_en    (pop),
-    .rd_data  (pop_data),
-    .rd_empty (fifo_empty)
+    .wr_clk      (clk),
+    .wr_rst_n    (rst_n),
+    .wr_clear    (pointer_clear),
+    .wr_en       (push),
+    .wr_data     (push_data),
+    .wr_level    (fifo_level),
+    .wr_far_zero (),
+    .rd_clk      (smp_clk),
+    .rd_rst_n    (smp_rst_n),
+    .rd_clear    (smp_clear),
+    .rd_en       (pop),
+    .rd_data     (pop_data),
+    .rd_empty    (fifo_empty),
+    .rd_far_zero (write_zero)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // output registers
   assign pop = ~smp_clear & ~fifo_empty;

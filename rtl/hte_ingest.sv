@@ -50,9 +50,15 @@ module hte_ingest (
   logic release_q;
   logic request_ack;
   logic core_clear;
+  logic pointer_clear;
 
   assign clear_request = soft_reset | mbist_hold;
   assign core_clear = clear_request | request_q | release_q;
+
+  // The read pointer is cleared only once the port side has acknowledged and holds its clear.
+  // The step to 0 changes several Gray bits at once, and seen outside that clear it would give
+  // the port side a false FIFO level.
+  assign pointer_clear = request_q & request_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,6 +80,8 @@ module hte_ingest (
   // clear handshake, port side
   logic request_at_smp;
   logic request_seen;
+  logic pointer_wait;
+  logic read_zero;
   logic smp_clear;
 
   hte_sync #(.WIDTH(1)) u_sync_request (
@@ -98,7 +106,15 @@ module hte_ingest (
       request_seen <= 1'b1;
   end
 
-  assign smp_clear = request_at_smp | ~request_seen;
+  // after the request falls the clear is held until the cleared read pointer has crossed
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n)
+      pointer_wait <= 1'b0;
+    else
+      pointer_wait <= request_at_smp | (pointer_wait & ~read_zero);
+  end
+
+  assign smp_clear = request_at_smp | (pointer_wait & ~read_zero) | ~request_seen;
 
   // port registers
   logic        port_valid;
@@ -177,20 +193,24 @@ module hte_ingest (
   logic [31:0] fifo_data;
   logic        fifo_empty;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   hte_afifo #(.WIDTH(32), .DEPTH_BITS(FIFO_BITS)) u_fifo (
-    .wr_clk   (smp_clk),
-    .wr_rst_n (smp_rst_n),
-    .wr_clear (smp_clear),
-    .wr_en    (port_take & ~smp_clear),
-    .wr_data  (port_data),
-    .wr_level (fifo_level),
-    .rd_clk   (clk),
-    .rd_rst_n (rst_n),
-    .rd_clear (core_clear),
-    .rd_en    (fifo_pop),
-    .rd_data  (fifo_data),
-    .rd_empty (fifo_empty)
+    .wr_clk      (smp_clk),
+    .wr_rst_n    (smp_rst_n),
+    .wr_clear    (smp_clear),
+    .wr_en       (port_take & ~smp_clear),
+    .wr_data     (port_data),
+    .wr_level    (fifo_level),
+    .wr_far_zero (read_zero),
+    .rd_clk      (clk),
+    .rd_rst_n    (rst_n),
+    .rd_clear    (pointer_clear),
+    .rd_en       (fifo_pop),
+    .rd_data     (fifo_data),
+    .rd_empty    (fifo_empty),
+    .rd_far_zero ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // beat register
   state_t      state;

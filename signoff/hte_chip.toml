@@ -93,7 +93,7 @@ from = [
   "u_core.u_ingest.stall_gray*",
   "u_core.u_*.u_fifo.*_bin[4]",
 ]
-reason = "Gray-coded FIFO pointers and stall count: one bit changes per source clock, and each reaches its two-flop synchronizer within 8 ns. A pointer's top bit is the same in Gray and binary code, and synthesis keeps one register for both under either name (the ingest's rd_bin[4] and, in some netlists, wr_bin[4])."
+reason = "Gray-coded FIFO pointers and stall count. Outside a clear one bit changes per source clock, and each bit reaches its two-flop synchronizer within 8 ns. At the clear of a soft reset or an MBIST run a pointer steps to 0 only while the other side is held in its clear: the core side clears its pointer only after the port side's acknowledge has returned, and the port side stays in its clear until its synchronizer reads that pointer as 0, while the port side clears its own pointer after taking the request, a whole handshake before the core side leaves its clear. The stall count is cleared only by rst_n, which resets both sides. A pointer's top bit is the same in Gray and binary code, and synthesis keeps one register for both under either name (the ingest's rd_bin[4] and, in some netlists, wr_bin[4])."
 
 [[crossing]]
 scheme = "synchroniser"

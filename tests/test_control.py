@@ -35,6 +35,8 @@ BENCHES = {
                RTL / "hte_clkgate.sv", RTL / "hte_clkmux.sv", RTL / "hte_clkbuf.sv"] + CELL_MODELS,
     "spi": [RTL / "hte_sync.sv", RTL / "hte_spi.sv"],
     "tap": [RTL / "hte_pkg.sv", RTL / "hte_sync.sv", RTL / "hte_tap.sv"],
+    "egress": [RTL / "hte_pkg.sv", RTL / "hte_sync.sv", RTL / "hte_afifo.sv", RTL / "hte_egress.sv"],
+    "ingest": [RTL / "hte_sync.sv", RTL / "hte_afifo.sv", RTL / "hte_ingest.sv"],
     "mbist": [RTL / "hte_pkg.sv", RTL / "hte_sync.sv", RTL / "hte_mbist.sv",
               RTL / "hte_sram_sp512x64.sv", RTL / "hte_sram_sp256x32.sv",
               RTL / "hte_sram_tp256x32.sv"],
