@@ -118,13 +118,22 @@ module hte_tap
       ir_shift <= ir_shift_next;
   end
 
+  // test_mode and extest select clocks, resets and pads, so each is a flip-flop of its own,
+  // loaded with the instruction: a decode of ir could pulse while its bits change.
   always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n)
+    if (!trst_n) begin
       ir <= IR_IDCODE;
-    else if (state == TEST_LOGIC_RESET)
+      test_mode <= 1'b0;
+      extest <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
       ir <= IR_IDCODE;
-    else if (state == UPDATE_IR)
+      test_mode <= 1'b0;
+      extest <= 1'b0;
+    end else if (state == UPDATE_IR) begin
       ir <= ir_shift;
+      test_mode <= (ir_shift == IR_SCAN_MODE);
+      extest <= (ir_shift == IR_EXTEST);
+    end
   end
 
   always_comb begin
@@ -136,9 +145,6 @@ module hte_tap
       default:      dr_select = SELECT_BYPASS;
     endcase
   end
-
-  assign test_mode = (ir == IR_SCAN_MODE);
-  assign extest = (ir == IR_EXTEST);
 
   // data registers share one shift register, TDI enters at the selected length
   always_comb begin

@@ -120,8 +120,8 @@ reason = "The MBIST start request and its status levels cross through two-flop s
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_tap.ir*"]
-reason = "test_mode and extest follow the TAP instruction, which changes only while the core is idle between test steps."
+from = ["u_core.u_tap.test_mode*", "u_core.u_tap.extest*"]
+reason = "test_mode and extest are each one flip-flop of the TAP, loaded on the falling edge of tck in Update-IR and cleared by Test-Logic-Reset and trst_n, so each changes without a glitch and only when SCAN_MODE or EXTEST is loaded or left. Every other instruction change, SAMPLE/PRELOAD on a running part included, leaves both unchanged. Entering or leaving SCAN_MODE loses the blocks in flight and needs a pulse of rst_n after it, and EXTEST only switches the output pads to the boundary update stage (interface reference, Requests that meet)."
 
 # scan
 [[inserted]]
