@@ -103,7 +103,13 @@
       "tests/cases/stalls.len.hex",
       "tests/cases/small.in.hex",
       "tests/cases/small.out.hex",
-      "tests/cases/small.len.hex"
+      "tests/cases/small.len.hex",
+      "tests/cases/lone_quad.in.hex",
+      "tests/cases/lone_quad.out.hex",
+      "tests/cases/lone_quad.len.hex",
+      "tests/cases/gate_lanes_1.in.hex",
+      "tests/cases/gate_lanes_1.out.hex",
+      "tests/cases/gate_lanes_1.len.hex"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -113,7 +119,10 @@
       "+test=budgets",
       "+test=short_after_long",
       "+test=stalls",
+      "+test=lone_quad",
+      "+test=gate_lanes",
       "+test=resets",
+      "+test=spi_reset",
       "+test=idle_spi",
       "+test=tap",
       "+test=mbist_enable",

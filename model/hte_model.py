@@ -82,12 +82,12 @@ def block_beats(samples: np.ndarray, base_plane: int, budget_field: int) -> list
     return [header_beat(width, height, base_plane, budget_field)] + sample_beats(samples)
 
 
-def code_block(header: Header, samples: np.ndarray) -> BlockResult:
+def code_block(header: Header, samples: np.ndarray, lanes: int = LANES) -> BlockResult:
     """Size every candidate plane, then code the finest one that fits."""
     if header.rejected:
         return BlockResult(header, (), None, b"")
 
-    results = [encode_block(samples, header.base_plane + index) for index in range(CANDIDATES)]
+    results = [encode_block(samples, header.base_plane + index) for index in range(2 * lanes)]
     candidates = tuple(
         Candidate(header.base_plane + index, result.segment.ms_len, result.segment.mel_len, result.segment.vlc_len)
         for index, result in enumerate(results)
@@ -109,7 +109,7 @@ def frame_beats(block: BlockResult) -> list[int]:
     return beats
 
 
-def run_part(input_beats: list[int]) -> tuple[list[int], list[BlockResult]]:
+def run_part(input_beats: list[int], lanes: int = LANES) -> tuple[list[int], list[BlockResult]]:
     """Frames and per-block figures for a stream of header and sample beats."""
     output: list[int] = []
     blocks: list[BlockResult] = []
@@ -126,7 +126,7 @@ def run_part(input_beats: list[int]) -> tuple[list[int], list[BlockResult]]:
         samples[1::2] = [beat >> 16 for beat in payload]
         samples = samples[:header.width * header.height].reshape(header.height, header.width)
 
-        block = code_block(header, samples)
+        block = code_block(header, samples, lanes)
         blocks.append(block)
         output.extend(frame_beats(block))
     return output, blocks

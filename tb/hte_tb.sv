@@ -512,6 +512,53 @@ module hte_tb;
       $display("FIGURE power_end_ns %0.1f", $realtime);
   endtask
 
+  // CTRL.gate_en set while the first block ends its third sweep must not change the second
+  // block's frame. The expected frames follow the lane count, which the MBIST register shows.
+  task automatic run_gate_lanes();
+    realtime origin;
+    realtime first_last_beat;
+    real offset;
+    int lanes;
+
+    power_on();
+    u_tap.load(IR_MBIST);
+    measure_mbist();
+    u_tap.load(IR_BYPASS);
+    lanes = mbist_bits - 10;
+    load_case($sformatf("gate_lanes_%0d", lanes));
+
+    for (int step = 0; step < 5; step++) begin
+      offset = 1220.0 + 30.0 * step;
+      section($sformatf("gate_en set %0.0f ns after the first block's last beat, %0d lanes", offset, lanes));
+      power_on();
+      u_spi.write(REG_CTRL, 16'h0000);
+
+      // the first block's last beat is taken 1,160 ns after origin, and the
+      // write's 24th rising edge comes 2,350 ns after its start
+      @(posedge smp_clk);
+      origin = $realtime;
+      u_sink.expect_frames(0, blocks);
+      fork
+        begin
+          #101.0;
+          u_source.start(block_first[0], block_first[blocks]);
+          wait (u_source.next >= block_first[1]);
+          first_last_beat = u_source.last_accept_time;
+        end
+        begin
+          #(1160.0 + offset - 2350.0);
+          u_spi.write(REG_CTRL, 16'h0001);
+        end
+      join
+      if (u_spi.last_rise - first_last_beat < offset - 5.0 || u_spi.last_rise - first_last_beat > offset + 5.0)
+        error($sformatf("the gate_en write's 24th edge came %0.1f ns after the first block's last beat, aimed at %0.0f ns",
+                        u_spi.last_rise - first_last_beat, offset));
+      wait_frames(100.0);
+      spi_expect(REG_LAST_LENGTH, 16'hFFFF, 16'(frame_length(blocks - 1)), "LAST_LENGTH");
+      spi_expect(REG_LAST_STATUS, 16'hFFFF, 16'(frame_status(blocks - 1)), "LAST_STATUS");
+    end
+  endtask
+
   // register map while idle
   task automatic check_register_map();
     logic [6:0] unused [10] = '{7'h0B, 7'h0C, 7'h0F, 7'h10, 7'h1A, 7'h2A, 7'h40, 7'h41, 7'h4A, 7'h7F};
@@ -634,6 +681,47 @@ module hte_tb;
     wait_frames(100.0);
     spi_expect(REG_MAX_CYCLES, 16'hFFFF, 16'hFFFF, "MAX_CYCLES after a block waited 600 us for the port");
     $display("idle_spi: %0d SPI frames, STATUS bits seen %b", u_spi.frames, status_seen[3:0]);
+  endtask
+
+  // rst_n inside an SPI frame loses the frame, and the slave waits for spi_cs_n to rise
+  task automatic run_spi_reset();
+    logic [15:0] unused;
+
+    load_case("small");
+    power_on();
+
+    // edge 24 rises at 2,350 ns and edge 25 at 2,450 ns
+    section("rst_n between edge 24 and edge 25, then 24 more edges of a write");
+    fork
+      u_spi.transfer_bits({1'b0, REG_SCRATCH, 16'hBEEF, 1'b0, REG_SCRATCH, 16'h5A5A}, 48, 1'b0, unused);
+      begin
+        #2380.0;
+        pulse_reset(40.0);
+      end
+    join
+    wait_ready(32, "rst_n inside an SPI frame");
+    spi_expect(REG_SCRATCH, 16'hFFFF, 16'h0000, "SCRATCH after rst_n between edge 24 and edge 25");
+    spi_expect(REG_CTRL, 16'h0003, 16'h0001, "CTRL after rst_n between edge 24 and edge 25");
+
+    // edge 1 rises at 50 ns, and spi_sclk is still high when the core leaves reset
+    section("rst_n across the first rising edge of a write");
+    fork
+      u_spi.write(REG_SCRATCH, 16'hBEEF);
+      begin
+        #20.0;
+        pulse_reset(40.0);
+      end
+    join
+    wait_ready(32, "rst_n across the first SPI edge");
+    spi_expect(REG_SCRATCH, 16'hFFFF, 16'h0000, "SCRATCH after rst_n across the first rising edge");
+    spi_expect(REG_CTRL, 16'h0003, 16'h0001, "CTRL after rst_n across the first rising edge");
+
+    section("whole frames after both");
+    u_spi.write(REG_SCRATCH, 16'hC35A);
+    spi_expect(REG_SCRATCH, 16'hFFFF, 16'hC35A, "SCRATCH written after the reset frames");
+    spi_expect(REG_ID, 16'hFFFF, CHIP_ID, "ID after the reset frames");
+    send_blocks(0, blocks);
+    wait_frames(100.0);
   endtask
 
   // resets
@@ -1667,8 +1755,10 @@ module hte_tb;
     end
 
     case (test)
-      "workload", "shapes", "budgets", "short_after_long", "stalls": run_case(test);
+      "workload", "shapes", "budgets", "short_after_long", "stalls", "lone_quad": run_case(test);
+      "gate_lanes": run_gate_lanes();
       "resets": run_resets();
+      "spi_reset": run_spi_reset();
       "idle_spi": run_idle_spi();
       "tap": run_tap();
       "mbist_enable": run_mbist_enable();

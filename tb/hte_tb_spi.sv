@@ -12,6 +12,7 @@ module hte_tb_spi (
   bit late;
   int errors;
   int frames;
+  realtime last_rise;
 
   initial begin
     spi_sclk = 1'b0;
@@ -43,7 +44,7 @@ module hte_tb_spi (
   // 45% budget, 5 ns before the rising edge that takes it. miso is launched
   // after a rising edge, so it is sampled at the end of its 45% budget and
   // again at the next rising edge, and must hold one value in between
-  task automatic transfer_bits(input logic [31:0] bits, input int length, input bit read,
+  task automatic transfer_bits(input logic [47:0] bits, input int length, input bit read,
                                output logic [15:0] rdata);
     logic at_budget;
     logic at_edge;
@@ -73,6 +74,7 @@ module hte_tb_spi (
         rdata[23 - k] = at_edge;
 
       spi_sclk = 1'b1;
+      last_rise = $realtime;
       #(BUDGET);
       at_budget = spi_miso;
       #(HALF - BUDGET);
