@@ -487,9 +487,6 @@ module hte_tb;
   task automatic run_case(input string name);
     int max_cycles;
 
-    // power window of the sustained run
-    if (name == "workload")
-      $display("FIGURE power_start_ns %0.1f", $realtime);
     load_case(name);
     power_on();
     u_source.clear_counts();
@@ -498,6 +495,14 @@ module hte_tb;
     if (name == "shapes")
       u_source.idle_percent = 25;
     send_blocks(0, blocks);
+
+    // power window: first output beat to last input beat, with ingest, coding and egress all busy
+    if (name == "workload") begin
+      wait (out_valid === 1'b1);
+      $display("FIGURE power_start_ns %0.1f", $realtime);
+      wait (u_source.next >= u_source.last);
+      $display("FIGURE power_end_ns %0.1f", u_source.last_accept_time);
+    end
     wait_frames(200.0);
     wait_quiet(2000.0);
     check_counters(0, blocks, 1'b1);
@@ -508,8 +513,6 @@ module hte_tb;
     $display("FIGURE block_cycles %0d", max_cycles);
     if (name == "workload" || name == "budgets")
       $display("FIGURE ingest_stall_cycles %0d", u_source.stalls);
-    if (name == "workload")
-      $display("FIGURE power_end_ns %0.1f", $realtime);
   endtask
 
   // CTRL.gate_en set while the first block ends its third sweep must not change the second
