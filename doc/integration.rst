@@ -168,7 +168,7 @@ Clocks
      - up to 10 MHz
      - SPI master, usually the FPGA. It is sampled as data in core_clk and needs no phase relation to any clock.
 
-All clocks are mutually asynchronous, and the part makes no assumption about their phases. ``smp_clk`` must keep running while frames are sent, because it also clocks the output port. The output port has no back-pressure, so the FPGA must take a beat in every ``out_clk`` cycle in which ``out_valid`` is high. The board should route ``out_clk`` and ``out_data`` with matched lengths, because the output timing holds between them at the pins.
+Timing is signed off with ``core_clk`` at 118 MHz and ``smp_clk`` at 100 MHz. With ``smp_clk`` at 100 MHz the testbench finds correct frames with ``core_clk`` at 90.9, 100 and 118 MHz, and the sustained run takes every beat without a stall with ``core_clk`` at 105 to 118 MHz (runs at 9.5, 9.0, 8.8, 8.6 and 8.474 ns), against 13 stall cycles at 100 MHz. The SPI timing of the interface reference holds with ``core_clk`` at 118 MHz. Other ``smp_clk`` frequencies were not run. All clocks are mutually asynchronous, and the part makes no assumption about their phases. ``smp_clk`` must keep running while frames are sent, because it also clocks the output port. The output port has no back-pressure, so the FPGA must take a beat in every ``out_clk`` cycle in which ``out_valid`` is high. The board should route ``out_clk`` and ``out_data`` with matched lengths, because the output timing holds between them at the pins.
 
 Reset sequence
 --------------
@@ -178,7 +178,7 @@ Reset sequence
 3. Release ``rst_n``. The core domain leaves reset on the third rising edge of ``core_clk`` and the port domain on the third rising edge of ``smp_clk``.
 4. Wait for ``smp_ready`` to rise, within 16 ``smp_clk`` cycles at the nominal frequencies, then send the first header.
 
-``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 4.6 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). The SPI can be used from the third rising ``core_clk`` edge after ``rst_n`` rises. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
+``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 4.6 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). ``spi_cs_n`` must be high until the fifth rising ``core_clk`` edge after ``rst_n`` rises, because the SPI slave takes a frame only from a falling edge of ``spi_cs_n`` that it has seen since reset. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
 
 Port timing
 -----------
@@ -274,7 +274,7 @@ Frames are 24 bits in SPI mode 0: a read bit, a 7-bit address and 16 data bits, 
 Power and IR drop
 -----------------
 
-Each workload is simulated on the final netlist, and the sign-off computes its power at the typical corner with that mode's constraints. The func workload is the testbench's sustained run (``workload``) with ``core_clk`` at 118 MHz and the ports at 100 MHz. The shift workload is the testbench's scan shift run (``scan_shift``) in SCAN_MODE with the ``core_clk`` pad at 100 MHz, so each group shifts at 25 MHz.
+Each workload is simulated on the final netlist, and the sign-off computes its power at the typical corner with that mode's constraints. The func workload is the testbench's sustained run (``workload``) with ``core_clk`` at 118 MHz and the ports at 100 MHz. Its activity is counted from the first output beat to the last input beat (36.1 to 123.1 us of the run), while the ingest, the coder and the egress are all busy. The shift workload is the testbench's scan shift run (``scan_shift``) in SCAN_MODE with the ``core_clk`` pad at 100 MHz, so each group shifts at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +329,12 @@ While the run lasts ``smp_ready`` is low. A run started while blocks are in flig
      - Outcome
    * - start while a run is in progress
      - ignored, and the run continues
-   * - start loaded while ``rst_n`` is low, or within four ``core_clk`` edges after it rises
+   * - start loaded while ``rst_n`` is low, or before the second rising ``core_clk`` edge after it rises
      - dropped, and no run starts. The start must be loaded again.
+   * - start loaded after the fifth rising ``core_clk`` edge after ``rst_n`` rises
+     - taken
+   * - start loaded between the second and the fifth edge
+     - dropped or taken
    * - soft reset (CTRL write) during a run
      - ignored by the run, which ends with the same result
    * - ``rst_n`` during a run

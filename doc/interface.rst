@@ -21,7 +21,7 @@ The part has 64 signal pads. Inputs use the ``sg13g2_IOPadIn`` cell and outputs 
      - in
      - west
      - own
-     - core clock, 118 MHz (25 to 100 MHz in scan)
+     - core clock, 118 MHz (25 to 100 MHz in scan). With ``smp_clk`` at 100 MHz, frames were found correct at 90.9, 100 and 118 MHz, and the sustained rate holds from 105 to 118 MHz (integration notes, Clocks).
    * - rst_n
      - in
      - west
@@ -31,7 +31,7 @@ The part has 64 signal pads. Inputs use the ``sg13g2_IOPadIn`` cell and outputs 
      - in
      - west
      - own
-     - sample and output port clock from the FPGA, 100 MHz
+     - sample and output port clock from the FPGA, 100 MHz (the only frequency run)
    * - smp_valid
      - in
      - west
@@ -136,7 +136,7 @@ Output port
 Framing
 ~~~~~~~
 
-Every block, rejected or not, produces one frame, and frames leave in the order in which their headers arrived. ``out_valid`` is 1 in every ``out_clk`` cycle that carries a beat. It may fall between the beats of a frame, and beats are never repeated. While ``out_valid`` is 0, ``out_data`` keeps the last beat sent (0 after reset). The port has no back-pressure, so the receiver must take a beat in every cycle at 100 MHz.
+Every block, rejected or not, produces one frame, and frames leave in the order in which their headers arrived. ``out_valid`` is 1 in every ``out_clk`` cycle that carries a beat. It may fall between the beats of a frame, and beats are never repeated. While ``out_valid`` is 0, ``out_data`` keeps the last beat sent (0 after ``rst_n``, unchanged by a soft reset or an MBIST run). The port has no back-pressure, so the receiver must take a beat in every cycle at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ Every block, rejected or not, produces one frame, and frames leave in the order 
 
 A coded frame has flags 0 and L of at least 2, because the Scup field takes its last two bytes. An empty frame (no candidate met the caps) has L = 0, plane 0 and bit 5 set. A rejected frame has L = 0, plane 0 and bit 6 set. Frames with L = 0 have exactly two beats.
 
-The segment is a complete HT cleanup segment of Rec. ITU-T T.814 | ISO/IEC 15444-15, clause 7, for the block at the coded plane, with its Scup field in the last two bytes. It is at most ``min(budget, 4094)`` bytes long, and its MEL and VLC part is at most 2,048 bytes. Of the two candidates ``base`` and ``base + 1`` the coded plane is the smaller one that meets both limits.
+The segment is a complete HT cleanup segment of Rec. ITU-T T.814 | ISO/IEC 15444-15, clause 7, for the block at the coded plane, with its Scup field in the last two bytes. Where the standard's CxtVLC table offers several codewords for a quad, the coder takes the one whose e_k has the most bits set. It is at most ``min(budget, 4094)`` bytes long, and its MEL and VLC part is at most 2,048 bytes. Of the two candidates ``base`` and ``base + 1`` the coded plane is the smaller one that meets both limits.
 
 Timing
 ~~~~~~
@@ -188,7 +188,7 @@ For a read the register is sampled when the 8th rising edge is seen, so the 16 b
 Timing
 ~~~~~~
 
-The limits follow from the core_clk sampling and are met at 10 MHz with the 45% budgets of the specification.
+The limits follow from the core_clk sampling and are met at 10 MHz with the 45% budgets of the specification, with ``core_clk`` at 118 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -289,19 +289,19 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - 15:0
      - RO
      - 0
-     - headers taken, rejected ones included, modulo 2\ :sup:`16`
+     - headers read by the ingest, rejected ones included, modulo 2\ :sup:`16`. A header still in the beat FIFO at a clear is not counted.
    * - 0x04
      - BLOCKS_OUT
      - 15:0
      - RO
      - 0
-     - frames sent, modulo 2\ :sup:`16`
+     - frames whose last beat has entered the egress FIFO, modulo 2\ :sup:`16`
    * - 0x05
      - REJECTED
      - 15:0
      - RO
      - 0
-     - rejected headers, modulo 2\ :sup:`16`
+     - rejected headers read by the ingest, modulo 2\ :sup:`16`. A header still in the beat FIFO at a clear is not counted.
    * - 0x06
      - LAST_LENGTH
      - 15:0
@@ -325,7 +325,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - 15:0
      - RO
      - 0
-     - smp_clk cycles with ``smp_valid`` 1 and ``smp_ready`` 0, not counting the clear handshake after a reset, saturating at 0xFFFF
+     - smp_clk cycles with ``smp_valid`` 1 and ``smp_ready`` 0, not counting the cycles from the port side's entry into a clear (``rst_n``, a soft reset or an MBIST run) until ``smp_ready`` is next 1, saturating at 0xFFFF
    * - 0x0A
      - SCRATCH
      - 15:0
@@ -333,7 +333,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - 0
      - free for the host
 
-BLOCKS_OUT, LAST_LENGTH and LAST_STATUS change when the last beat of a frame enters the egress FIFO, a few smp_clk cycles before it appears at the pins. STALL_CYCLES is counted in the smp_clk domain and reaches the register a few core_clk cycles later. Empty and rejected blocks have no sweep 3 and do not enter MAX_CYCLES.
+BLOCKS_OUT, LAST_LENGTH and LAST_STATUS change when the last beat of a frame enters the egress FIFO, a few smp_clk cycles before it appears at the pins. A frame that a soft reset or an MBIST start then cuts is counted although it does not leave in full. STALL_CYCLES is counted in the smp_clk domain and reaches the register a few core_clk cycles later. Empty and rejected blocks have no sweep 3 and do not enter MAX_CYCLES.
 
 Test access port
 ----------------
@@ -348,7 +348,7 @@ The TAP runs at up to 20 MHz. ``tms`` and ``tdi`` may change from 0 ns to 20 ns 
 Instructions and data registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The instruction register is 4 bits wide, captures 0001 in Capture-IR, and takes the shifted value on the falling edge of ``tck`` in Update-IR. Test-Logic-Reset selects IDCODE. All data registers shift from TDI towards TDO, bit 0 leaving first.
+The instruction register is 4 bits wide, captures 0001 in Capture-IR, and takes the shifted value on the falling edge of ``tck`` in Update-IR. Test-Logic-Reset selects IDCODE on the falling edge of ``tck`` in that state, and ``trst_n`` selects it at once. All data registers shift from TDI towards TDO, bit 0 leaving first.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +377,7 @@ The instruction register is 4 bits wide, captures 0001 in Capture-IR, and takes 
    * - 0101
      - MBIST
      - 11
-     - captures ``{running, done, fail[8:0]}``, with ``fail[0]`` in bit 0. Update-DR with bit 0 set starts a run.
+     - captures ``{running, done, fail[8:0]}``, with ``fail[0]`` in bit 0. Update-DR with bit 0 set starts a run. The start is loaded on the rising edge of ``tck`` that leaves Update-DR.
    * - 1111
      - BYPASS
      - 1
@@ -403,12 +403,12 @@ MBIST register
 
 The status bits reach the TAP through two-stage synchronizers in ``tck``, so they are two TCK cycles late. A start request is held until the core domain acknowledges it, and a new start is taken only after that acknowledgement has cleared again, about six TCK cycles later. A full DR scan of the MBIST register takes longer than that. A start while a run is in progress is ignored. A run holds ``running`` at 1 for 38,440 core_clk cycles.
 
-A start that is loaded while ``rst_n`` is low, or before the fourth rising edge of ``core_clk`` after ``rst_n`` rises, is acknowledged and dropped, and no run starts. A start loaded after the fifth rising edge is taken. A soft reset does not reach the MBIST engine.
+A start loaded while ``rst_n`` is low, or before the second rising edge of ``core_clk`` after ``rst_n`` rises, is acknowledged and dropped, and no run starts. A start loaded after the fifth rising edge is taken. A start loaded in between may be dropped or taken. A soft reset does not reach the MBIST engine.
 
 Boundary register
 ~~~~~~~~~~~~~~~~~
 
-The boundary register has 59 cells, one for every signal pad except ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, in the order of the pad ring. Bit 0 is nearest ``tdo`` and leaves first. Input cells capture the pad's input. Output cells (marked out) capture the value that the core drives towards the pad and have an update stage, loaded on the falling edge of ``tck`` in Update-DR. Under EXTEST the output pads, ``out_clk`` included, are driven from their update stages. The update stage is cleared by ``trst_n``.
+The boundary register has 59 cells, one for every signal pad except ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, in the order of the pad ring. Bit 0 is nearest ``tdo`` and leaves first. Input cells capture the pad's input. Output cells (marked out) capture the value that the core drives towards the pad and have an update stage, loaded on the falling edge of ``tck`` in Update-DR. Under EXTEST the output pads, ``out_clk`` included, are driven from their update stages. The update stage is cleared by ``trst_n``. A TMS reset (Test-Logic-Reset) leaves it unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +487,7 @@ Resets at the pins
      - none
      - ``smp_ready`` and ``out_valid`` fall within a few smp_clk cycles and stay 0 until the clear handshake has completed
 
-After ``rst_n`` rises, the first beat can be offered on the first rising edge of ``smp_clk`` at which ``smp_ready`` is seen high, and it is taken as a header. The first SPI frame may start once ``core_clk`` has run three rising edges after ``rst_n`` rose, and its first rising ``spi_sclk`` edge must come after that. After ``trst_n`` rises the TAP follows ``tms`` from the first rising edge of ``tck``.
+After ``rst_n`` rises, the first beat can be offered on the first rising edge of ``smp_clk`` at which ``smp_ready`` is seen high, and it is taken as a header. The slave takes a frame only from a falling edge of ``spi_cs_n`` that it has seen since ``rst_n``, so ``spi_cs_n`` must be high until ``core_clk`` has run five rising edges after ``rst_n`` rose. A frame that was under way when ``rst_n`` rose is ignored to its end. After ``trst_n`` rises the TAP follows ``tms`` from the first rising edge of ``tck``.
 
 Requests that meet
 ------------------
@@ -503,7 +503,7 @@ Requests that meet
    * - SPI write of ``CTRL.gate_en`` while a block is coded
      - The gates follow the new value from the next core_clk cycle. Only power changes, and the output is the same.
    * - SPI write of ``CTRL.soft_reset`` during a transfer
-     - The coding pipeline is cleared. Beats taken since the last complete block are discarded, a frame on the output port is cut short, and the next beat taken is a header. Registers and counters keep their values.
+     - The coding pipeline is cleared. Every block whose frame has not left in full is lost, complete or not, and a frame on the output port is cut short. Beats taken after the write, until ``smp_ready`` falls, are discarded too. The first beat taken after ``smp_ready`` rises again is a header. Registers and counters keep their values.
    * - MBIST start while blocks are in flight
      - The run wins. The pipeline is held cleared for the whole run, ``smp_ready`` stays 0, blocks in flight are lost, and a frame on the output port is cut short. The BIST ports are enabled only after the pipeline has ended its SRAM accesses. SRAM contents are overwritten. Start a run only while STATUS reads 0.
    * - MBIST start while a run is in progress
@@ -543,4 +543,4 @@ Requests that meet
    * - SCAN_MODE loaded while blocks are in flight
      - The port clocks switch to the group clocks, the ``smp_ready`` register's included, and ``smp_valid`` becomes ``scan_en``, so all blocks in flight are lost. ``rst_n`` must be pulsed after test mode ends.
    * - EXTEST while blocks are coded
-     - The output pads show the update stage, and coding goes on unseen. Beats sent meanwhile are lost to the receiver.
+     - The output pads show the update stage, and coding goes on unseen. Beats sent meanwhile are lost to the receiver. ``smp_valid`` must be held at 0 from the Update-IR that loads EXTEST until another instruction is loaded.
