@@ -119,10 +119,7 @@
       "+test=budgets",
       "+test=short_after_long",
       "+test=stalls",
-      "+test=lone_quad",
-      "+test=gate_lanes",
       "+test=resets",
-      "+test=spi_reset",
       "+test=idle_spi",
       "+test=tap",
       "+test=mbist_enable",

@@ -492,8 +492,7 @@ module hte_tb;
     u_source.clear_counts();
 
     // the shapes run also drops smp_valid at random edges
-    if (name == "shapes")
-      u_source.idle_percent = 25;
+    u_source.idle_percent = (name == "shapes") ? 25 : 0;
     send_blocks(0, blocks);
 
     // power window: first output beat to last input beat, with ingest, coding and egress all busy
@@ -1757,10 +1756,23 @@ module hte_tb;
       $finish;
     end
 
+    // The sign-off takes at most 12 runs, so shapes, budgets and resets also run lone_quad,
+    // gate_lanes and spi_reset, which can still be run alone.
     case (test)
-      "workload", "shapes", "budgets", "short_after_long", "stalls", "lone_quad": run_case(test);
+      "workload", "short_after_long", "stalls", "lone_quad": run_case(test);
+      "shapes": begin
+        run_case("shapes");
+        run_case("lone_quad");
+      end
+      "budgets": begin
+        run_case("budgets");
+        run_gate_lanes();
+      end
       "gate_lanes": run_gate_lanes();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_spi_reset();
+      end
       "spi_reset": run_spi_reset();
       "idle_spi": run_idle_spi();
       "tap": run_tap();
