@@ -118,10 +118,11 @@ from = ["u_core.u_tap.mbist_request*", "u_core.u_mbist.*", "u_core.u_lane[0].u_r
 to = ["u_core.u_mbist.u_sync_request.stage_1*", "u_core.u_tap.u_sync_status.stage_1*"]
 reason = "The MBIST start request and its status levels cross through two-flop synchronizers and are held until acknowledged. Each SRAM collar's fail flag is a level that is set during a run and cleared only at the start of the next (hte_sram_* wrappers, bist_clear)."
 
-[[crossing]]
-scheme = "static"
-from = ["u_core.u_tap.test_mode*", "u_core.u_tap.extest*"]
-reason = "test_mode and extest are each one flip-flop of the TAP, loaded on the falling edge of tck in Update-IR and cleared by Test-Logic-Reset and trst_n, so each changes without a glitch and only when SCAN_MODE or EXTEST is loaded or left. Every other instruction change, SAMPLE/PRELOAD on a running part included, leaves both unchanged. Entering or leaving SCAN_MODE loses the blocks in flight and needs a pulse of rst_n after it, and EXTEST only switches the output pads to the boundary update stage (interface reference, Requests that meet)."
+# test_mode and extest take no entry: each mode's constraints hold them at their kept buffers
+# (hold_test_mode in flow/hte_chip_common.sdc), so no path crosses from them. Each is one TAP
+# flip-flop, loaded on the falling edge of tck in Update-IR and cleared by Test-Logic-Reset and
+# trst_n, so it changes without a glitch and only when SCAN_MODE or EXTEST is loaded or left;
+# SAMPLE/PRELOAD on a running part leaves both unchanged.
 
 # scan
 [[inserted]]
