@@ -3,7 +3,7 @@ hte_chip integration notes
 
 hte_chip is a square die of 2,646 um a side with 84 pads, 21 on each edge, a seal ring and fill. The core is 1,944 um a side. The part keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
 
-The part is not signed off. The figures below come from run e8, the closing routed database (release 1.2), and its sign-off, unless another run is named. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
+The part is not signed off. The figures below come from run f1, the closing routed database (release 1.3), and its sign-off, unless another run is named. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
 
 Pinout
 ------
@@ -183,7 +183,7 @@ Reset sequence
 Port timing
 -----------
 
-The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run e8, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
+The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run f1, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,18 +196,18 @@ The budgets of the interface reference hold at the pins against the clock that t
      - fast
    * - ``smp_data``, ``smp_valid`` setup to rising ``smp_clk``
      - at most 6.0
-     - 4.87
-     - 2.92
-     - 1.87
+     - 5.15
+     - 3.05
+     - 1.92
    * - ``smp_data``, ``smp_valid`` hold after rising ``smp_clk``
      - at most 0.0
-     - -2.15
-     - -1.20
-     - -0.72
+     - -1.90
+     - -1.05
+     - -0.64
    * - rising ``smp_clk`` to ``smp_ready``, latest
      - at most 5.5
-     - 4.44
-     - 2.68
+     - 4.45
+     - 2.69
      - 1.85
    * - rising ``smp_clk`` to ``smp_ready``, earliest
      - at least 0.0
@@ -216,48 +216,48 @@ The budgets of the interface reference hold at the pins against the clock that t
      - 1.54
    * - rising ``smp_clk`` to rising ``out_clk``
      -
-     - 5.17 to 5.26
-     - 3.21 to 3.28
-     - 2.26 to 2.30
+     - 5.22 to 5.31
+     - 3.25 to 3.31
+     - 2.27 to 2.32
    * - rising ``smp_clk`` to ``out_data``, ``out_valid``
      -
-     - 6.54 to 7.23
-     - 3.87 to 4.51
-     - 2.58 to 3.10
+     - 6.62 to 7.25
+     - 3.93 to 4.52
+     - 2.61 to 3.11
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, latest
      - at most 5.5
-     - 2.06
-     - 1.29
-     - 0.85
+     - 2.03
+     - 1.27
+     - 0.84
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, earliest
      - at least 0.0
-     - 1.28
-     - 0.59
-     - 0.28
+     - 1.32
+     - 0.62
+     - 0.30
    * - ``tms``, ``tdi`` setup to rising ``tck``
      - at most 30.0
-     - 6.06
-     - 3.58
-     - 2.22
+     - 4.57
+     - 2.68
+     - 1.65
    * - ``tms``, ``tdi`` hold after rising ``tck``
      - at most 0.0
-     - -2.90
-     - -1.65
-     - -0.95
+     - -1.91
+     - -1.06
+     - -0.60
    * - rising ``tck`` to ``tdo``, latest
      - at most 30.0
-     - 5.55
-     - 3.45
-     - 2.40
+     - 5.41
+     - 3.37
+     - 2.36
    * - rising ``tck`` to ``tdo``, earliest (TDO hold)
      -
-     - 5.22
-     - 3.04
-     - 2.02
+     - 5.07
+     - 2.96
+     - 1.98
 
-The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.28 to 2.06 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
+The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.30 to 2.03 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
 
-The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 2.02 ns, the earliest ``tdo`` change at the fast corner.
+The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 1.98 ns, the earliest ``tdo`` change at the fast corner.
 
 The models also carry arcs that the board does not need. ``smp_data[0]`` to ``smp_data[3]``, ``smp_data[6]`` and ``smp_data[7]`` have checks against ``core_clk``, which are their scan-input paths to the first flip-flop of a chain, timed in the functional view although ``scan_en`` is low there. ``spi_cs_n``, ``spi_mosi`` and ``spi_miso`` are timed against ``core_clk``, which samples them. The SPI timing at the pins is the table of the interface reference (SPI port, Timing), and ``rst_n`` has only its minimum length.
 
@@ -287,21 +287,21 @@ Each workload is simulated on the final netlist, and the sign-off computes its p
      - VSS drop
      - VDD and VSS drop at 1.25 times the power
    * - func
-     - e8
-     - 89.08 mW
-     - 0.495% (5.94 mV)
-     - 0.408% (4.89 mV)
-     - 0.62% and 0.51%
+     - f1
+     - 110.30 mW
+     - 0.523% (6.28 mV)
+     - 0.460% (5.52 mV)
+     - 0.65% and 0.58%
    * - shift
-     - e8
-     - 50.75 mW
-     - 0.248% (2.98 mV)
-     - 0.205% (2.46 mV)
-     - 0.31% and 0.26%
+     - f1
+     - 51.20 mW
+     - 0.249% (2.99 mV)
+     - 0.202% (2.42 mV)
+     - 0.31% and 0.25%
 
-The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. The func workload's drop maps are ``runs/img/e8_ir_vdd.png`` and ``runs/img/e8_ir_vss.png``. The shift figures come from ``make shift-power``, which runs the sign-off's power and IR checks on the scan shift run of the same database.
+The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. The func workload's drop maps are ``runs/img/f1_ir_vdd.png`` and ``runs/img/f1_ir_vss.png``. The shift figures come from ``make shift-power``, which runs the sign-off's power and IR checks on the scan shift run of the same database.
 
-In func mode on run n3 the clock trees took 32.6 mW, the registers 27.0 mW, the logic 7.1 mW, the SRAMs 4.4 mW and the pads 18.6 mW. In shift mode the same parts took 9.4, 16.2, 8.3, 9.1 and 8.2 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured. Run n1 gave 90.75 mW (0.52% and 0.42%) in func mode and 51.11 mW (0.27% and 0.21%) in shift mode.
+In func mode the clock trees take 36.6 mW, the registers 30.9 mW, the logic 9.5 mW, the SRAMs 8.4 mW and the pads 25.0 mW. In shift mode the same parts take 9.6, 16.2, 8.1, 9.1 and 8.1 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured.
 
 Test access port
 ----------------
@@ -366,7 +366,7 @@ The pins that are not scan pins keep their functional drivers in test mode: ``ou
      - Group
      - Scan input
      - Scan output
-     - Flip-flops (run e8)
+     - Flip-flops (run f1)
    * - 0
      - 0
      - ``smp_data[0]``
@@ -396,19 +396,19 @@ The pins that are not scan pins keep their functional drivers in test mode: ``ou
      - 2
      - ``smp_data[5]``
      - ``out_data[5]``
-     - 964
+     - 965
    * - 6
      - 3
      - ``smp_data[6]``
      - ``out_data[6]``
-     - 906
+     - 907
    * - 7
      - 3
      - ``smp_data[7]``
      - ``out_data[7]``
      - 905
 
-The chains hold 6,985 flip-flops. A pattern takes four pad cycles per flip-flop of the longest chain, so a load with the 1,018-bit chains of group 1 takes 4,072 pad cycles (40.7 us at 100 MHz). Shorter chains are loaded with leading filler bits. A scan input may change 0.0 to 4.0 ns after a shift edge of its group and is taken at the group's next shift edge, four pad cycles later. A scan output changes after a shift edge of its group and is valid at least 4.5 ns before the group's next one. The chain members and their order are written by the flow to ``scan_chains.rpt`` in its reports folder, and ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a final database. Memory test covers the SRAMs, which scan does not.
+The chains hold 6,988 flip-flops. A pattern takes four pad cycles per flip-flop of the longest chain, so a load with the 1,018-bit chains of group 1 takes 4,072 pad cycles (40.7 us at 100 MHz). Shorter chains are loaded with leading filler bits. A scan input may change 0.0 to 4.0 ns after a shift edge of its group and is taken at the group's next shift edge, four pad cycles later. A scan output changes after a shift edge of its group and is valid at least 4.5 ns before the group's next one. The chain members and their order are written by the flow to ``scan_chains.rpt`` in its reports folder, and ``scripts/scan_shift_sim.py`` shifts a pattern through every chain of a final database. Memory test covers the SRAMs, which scan does not.
 
 Hand-off views
 --------------
@@ -440,12 +440,12 @@ Hand-off views
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own with only that corner loaded, because with several corners loaded the tool merges the clock-to-output times of all of them. It is written from the func constraints without the board driver, which would add its delay to every clock pin and input, and with ``out_clk`` as an echo of ``smp_clk``, so that ``out_clk`` has a clock-to-output arc from ``smp_clk`` like the data that it forwards. A model holds setup and hold against the capturing clock, the latest clock-to-output against a 1 to 15 pF load and the clock tree delays. It holds no earliest clock-to-output, no OCV and no clock uncertainty, and it models func mode only. The test modes are timed by their SDC files.
 
-``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run e8 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
+``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run f1 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending``, and the figures are those of run e8 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run e8, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run e8.
+Each item stands in ``signoff/pending``, and the figures are those of run f1 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run f1, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run f1.
 
 .. list-table::
    :header-rows: 1
@@ -458,5 +458,5 @@ Each item stands in ``signoff/pending``, and the figures are those of run e8 wit
      - the sign-off counts 64 nets above Metal5, which are the signal pads' own TopMetal2 bond pads. No signal wire lies above Metal5 (``scripts/top_layer_check.py``).
      - none
    * - scan group balance
-     - 1,209, 2,036, 1,929 and 1,811 flip-flops against 15% (design review D13)
+     - 1,209, 2,036, 1,930 and 1,813 flip-flops against 15% (design review D13)
      - test time is set by group 1 (chains of 1,018), about 16% longer than with balanced groups

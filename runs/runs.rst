@@ -387,3 +387,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - as e8
      - as e8
      - r15_eco.rst
+   * - f1
+     - fd6c88f (clean clone; flow inputs as at every later commit of issue 22)
+     - synthesis to sealed GDS with the RTL fixes of issue 22 and the ECO stage; whole sign-off with --record on b5011fa (SIGNOFF OPEN, 28 passed, none failed: the top-layer limit alone open); release 1.3
+     - +0.010 (every mode and corner met)
+     - 0
+     - +0.061 (fast; every mode and corner met)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC and LVS clean
+     - 1,077,149
+     - r16_rtl_faults_f1.rst

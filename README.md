@@ -8,64 +8,65 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run e8](runs/layout.png)
+![routed layout, run f1](runs/layout.png)
 
-**Status: not signed off.** Release 1.2 (below) is run e8: the flow of commit d911eb4 from
-synthesis through the global route stage, the guide session, the detailed route, the ECO stage on
-the route's extraction (`flow/scripts/eco_stage.tcl`) and a second detailed route, to fill and
-the sealed GDS; then the whole sign-off with `--record` on the configuration of the commit that
-landed it. Stages up to the first detailed route were taken from run e6's build, since their
-inputs did not change after it; `make gds` from a clean checkout of d2fe1da (run e8c) then gave
-a final database, DEF and netlist byte-identical to e8's and a GDS with the same shapes on every
-layer (`runs/r15_eco.rst`). It ends in SIGNOFF OPEN with 28 checks
-passed and **none failed**: setup and hold are met in every mode and at every corner (worst
-+0.233 ns and +0.059 ns), the clock, electrical and antenna checks pass, DRC and LVS are clean,
-and the project's own scripts pass (`runs/signoff_e8.txt`, `runs/signoff.csv`). The one open
-check is the locked top-layer limit, which counts the ports' TopMetal2 bond pads and so
-misstates the requirements for a part with a pad ring; with it, the scan group balance (D13)
-stands in `signoff/pending` (see [Open items](#open-items)). The RTL changed after the freeze at
-55c296c for the reasons named in `doc/design_review.rst`. The floorplan is in
-`runs/floorplan.png`.
+**Status: not signed off.** Release 1.3 (below) is run f1: `make gds` from a clean clone of
+fd6c88f, whose flow inputs are those of every later commit, from synthesis through the global
+route stage, the guide session, the detailed route, the ECO stage on the route's extraction
+(`flow/scripts/eco_stage.tcl`) and a second detailed route, to fill and the sealed GDS; then the
+whole sign-off with `--record` on the configuration of b5011fa. It ends in SIGNOFF OPEN with 28
+checks passed and **none failed**: setup and hold are met in every mode and at every corner
+(worst +0.010 ns and +0.061 ns), the clock, electrical and antenna checks pass, DRC and LVS are
+clean, and the project's own scripts pass (`runs/signoff_f1.txt`, `runs/signoff.csv`,
+`runs/r16_rtl_faults_f1.rst`). The one open check is the locked top-layer limit, which counts
+the ports' TopMetal2 bond pads and so misstates the requirements for a part with a pad ring;
+with it, the scan group balance (D13) stands in `signoff/pending` (see
+[Open items](#open-items)). The RTL changed after the freeze at 55c296c for the reasons named in
+`doc/design_review.rst` and for the five faults of release 1.2 that `runs/r16_rtl_faults_f1.rst`
+lists. The floorplan is in `runs/floorplan.png`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the view set of run e8, built by `make views` from its final database (GDS with
+Release 1.3 is the view set of run f1, built by `make views` from its final database (GDS with
 seal ring and fill, LEF, Liberty at the slow, typical and fast corners, the netlist with and
 without supply pins, SPEF per corner, the SDC of each mode; `scripts/check_views.py` passes with
 218 port figures per corner within 0.10 ps), with the pad map of `doc/pad_map.rst` and the
 integration notes of `doc/integration.rst`. It is **not signed off**: the sign-off ends in
 SIGNOFF OPEN on the top-layer limit, and `signoff run --release` runs only on SIGNOFF PASS, so it
-was not run. Release 1.1 was run e6, whose antenna and electrical misses e7 and e8 closed;
-release 1.0 was run n7, whose databases were lost with the machine that held them.
+was not run. Release 1.2 was run e8, whose RTL had the five faults that f1 fixes (a corrupt
+U-VLC field after a lone last quad of the initial line pair, an SPI frame cut by `rst_n` taken
+as a new one, a stale lane result after a `gate_en` write at LANES of 2 or more, a stale beat
+after a FIFO clear, and pulses on `test_mode` and `extest`), and whose func power was measured
+over a window wider than the sustained run. Release 1.1 was run e6 and release 1.0 run n7.
 
 ## Targets and results
 
 Figures are at the slow corner in func mode with sign-off parasitics and 5% OCV unless a row
-says otherwise, and come from run e8 (commit d911eb4) unless another run is named. Records:
-`runs/r15_eco.rst` (runs e1 to e8), `runs/r14_closure_n4.rst` (n4 to n7),
-`runs/r11_closure_n1.rst` (n1, n3).
+says otherwise, and come from run f1 (commit fd6c88f) unless another run is named. Records:
+`runs/r16_rtl_faults_f1.rst` (run f1), `runs/r15_eco.rst` (runs e1 to e8),
+`runs/r14_closure_n4.rst` (n4 to n7), `runs/r11_closure_n1.rst` (n1, n3).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner, worst +0.233 ns at the smp_ready output and +0.294 ns between registers (func and MBIST, slow) | sign-off slack |
-| hold, every mode | no violation | met in every mode and corner, worst +0.059 ns (fast); output hold met (+0.083 ns) | sign-off slack |
-| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.351 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
+| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner, worst +0.010 ns from smp_data[5] into the ingest's port register through its hold delay cells, +0.220 ns at the smp_ready output (func and MBIST, slow) | sign-off slack |
+| hold, every mode | no violation | met in every mode and corner, worst +0.061 ns (fast); output hold met (+0.102 ns) | sign-off slack |
+| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.352 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
 | block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload |
 | ingest stalls in the sustained run | 0 | 0 | bench run workload |
-| cells | about 30,000, ceiling 60,000 | 51,887 logic cells (LANES = 1), buffers and ties aside | sign-off size |
+| cells | about 30,000, ceiling 60,000 | 51,893 logic cells (LANES = 1), buffers and ties aside | sign-off size |
 | outline | die at most 7,001,400 um2 | 7,001,316 um2 (2,646 um square) | sign-off goals |
-| core utilization | 52% | 52.3% at the floorplan | scripts/utilization.py |
-| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.4% lines, 99.3% branches; 30 of 30, 20 of 20 | sign-off |
-| scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/964, 906/905; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
+| core utilization | 52% | 52.36% at the floorplan | scripts/utilization.py |
+| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.4% lines, 99.3% branches; 29 of 30 (one survivor that no input can show, see Open items), 20 of 20 | sign-off |
+| scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/965, 907/906; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
 | netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge), MBIST (clean and with an injected fault) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF | make netlist-sims |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 3.133 ns slow, 1.421 ns fast; skew 0.474 ns slow, 0.283 ns fast | scripts/clock_report.py on sign-off SPEF |
-| hold buffers | under 10% of cell area | 3.33% | scripts/clock_report.py |
-| power and static IR drop | 1.6% at each workload's power | func 89.08 mW, drop 0.495% VDD, 0.408% VSS (maps `runs/img/e8_ir_*.png`); shift workload in SCAN_MODE 50.75 mW, drop 0.248% VDD, 0.205% VSS | sign-off power and ir; make shift-power |
-| global routing | no overflow | 0, and the guide session 0 | run e8 |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.846 ns slow, 1.272 ns fast; skew 0.390 ns slow, 0.193 ns fast | scripts/clock_report.py on sign-off SPEF |
+| hold buffers | under 10% of cell area | 3.20% | scripts/clock_report.py |
+| power and static IR drop | 1.6% at each workload's power | func 110.30 mW over the sustained window (first output beat to last input beat), drop 0.523% VDD, 0.460% VSS (maps `runs/img/f1_ir_*.png`); shift workload in SCAN_MODE 51.20 mW, drop 0.249% VDD, 0.202% VSS | sign-off power and ir; make shift-power |
+| global routing | no overflow | 0, and the guide session 0 | run f1 |
 | detailed routing | no marker | 0 router markers; 0 nets over the antenna ratio; the kit's antenna deck in the stricter form finds no marker in an I/O cell, whose inputs the sign-off does not judge | sign-off routing and antenna; make antenna-deck |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py |
-| LVS, DRC | clean | LVS clean (432,089 instances, 71,660 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
+| LVS, DRC | clean | LVS clean (431,123 instances, 71,893 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The shift
 workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
@@ -114,7 +115,7 @@ sessions.
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure, and each record under `runs/` says
-what was run and what was not. From run e8:
+what was run and what was not. From run f1:
 
 - The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
   no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
@@ -124,10 +125,15 @@ what was run and what was not. From run e8:
   and the bond pads), whose LEF has no gate area. `make antenna-deck` stands in for those
   nets: it runs the kit's KLayout antenna deck, in the stricter form that the sign-off's notes
   give, on the sealed GDS, and `scripts/antenna_deck.py` fails on any marker in an I/O cell. On
-  run e8 it found 76 markers and none in an I/O cell. The others lie on three standard-cell
-  gates and inside four SRAM macros; the stricter deck does not count a diode that only a
-  higher layer joins, and the sign-off's antenna check passes those nets. They were not
-  examined further (`runs/r15_eco.rst`).
+  run f1 it found 8 markers and none in an I/O cell. All 8 lie at one `o21ai_1` gate; the
+  stricter deck does not count a diode that only a higher layer joins, and the sign-off's
+  antenna check passes that net. It was not examined further (`runs/r16_rtl_faults_f1.rst`).
+- One mutant of the sign-off's draw survives: `u_core.u_ingest.u_sync_stall.stage_1` without
+  its reset. No input can show it, since the core domain leaves reset three `core_clk` edges
+  after `rst_n` rises and `stage_1` samples the stall count, held at 0 by the port domain's
+  reset, on each of them. The mutants check passes with 29 of 30.
+- The worst setup slack, +0.010 ns, is on the sample port's input path, where eight hold delay
+  cells that the fast corner needs take the slow corner's margin.
 - The detailed router of this OpenROAD cannot read back its own routed database (DRT-1010 on
   56 nets at off-grid macro and pad pins, then 708,576 violations, `runs/r15_eco.rst`), so the
   ECO stage makes its edits in the global route stage's database and the design is routed
