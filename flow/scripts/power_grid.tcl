@@ -22,9 +22,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The ring is fed only at the supply pads. Those are the only pads with the core supply on
-# TopMetal2, so the ring reaches them and no signal pad.
+# TopMetal2, so the ring reaches them and no signal pad. Its TopMetal2 bars are 10 um wide and
+# run the length of the core side by side, so they stand 5.0 um apart (kit rule TM2.bR: 5.0 um
+# beside a line wider than 5.0 um over a run of more than 50 um). The ring's outer edge is
+# then 29 um from the core, inside the 30 um that core_geometry.py leaves for it.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.0 -connect_to_pads -connect_to_pad_layers TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 \
@@ -34,12 +37,18 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 \
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Metal5 straps join the TopMetal1 straps midway between the TopMetal2 straps. Metal5 runs
+# Metal5 straps join the TopMetal1 straps between the TopMetal2 straps. Metal5 runs
 # parallel to the Metal1 rails, so they form a grid of their own: in the core grid the
 # channel repair looks for Metal5 above every rail and fails (PDN-0179).
+# Each rail under a TopMetal1 strap of its net carries a via stack up to TopMetal1, whose
+# Metal5 landing is 0.62 um tall on the rail's centre line. A strap is wider than 0.39 um, so
+# it needs 0.24 um to such a landing (kit rule M5.e). Centred midway between two rails, at a
+# row and a half from a row edge, it has 0.58 um on each side. The pitch of 20 rows and the
+# second net's strap 10 rows on keep every strap there.
 define_pdn_grid -name core_metal5 -voltage_domains CORE
-add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch 75.6 -offset 51.4 \
-  -extend_to_core_ring
+set row_height 3.78
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch [expr {20 * $row_height}] \
+  -offset [expr {13.5 * $row_height}] -extend_to_core_ring
 add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # SRAM supply pins are Metal4 stripes across the macro, upright in R0.
