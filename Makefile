@@ -12,13 +12,14 @@ VIEWS = build/views
 
 .PHONY: test ci model-test unit-test function flow-ci early floorplan-check \
         synth floorplan place cts route final gds views pad-map pictures signoff own-checks cases ir-maps shift-power clean \
-        netlist-sims netlist-scan netlist-mbist netlist-tap antenna-deck port-table
+        netlist-sims netlist-scan netlist-mbist netlist-tap antenna-deck port-table \
+        floorplan-spacing wide-spacing
 
 # the test command: everything CI runs
 test ci:
 	$(MAKE) model-test unit-test
 	$(MAKE) -j2 function flow-ci NUM_CORES=4
-	$(MAKE) early floorplan-check
+	$(MAKE) early floorplan-check floorplan-spacing
 
 model-test:
 	python3 -m pytest -q tests/test_model.py tests/test_check_floorplan.py
@@ -41,6 +42,16 @@ early:
 floorplan-check:
 	openroad -exit -no_splash -threads 2 flow/scripts/floorplan_report.tcl
 	python3 scripts/check_floorplan.py build/floorplan/report.json flow/config.mk
+
+# The kit's wide-line spacing rules (M1.e, M1.f, Mn.e, Mn.f, TM2.bR; scripts/wide_spacing.py),
+# which the sign-off's DRC does not show: here on the floorplan's power grid, written to GDS from
+# its DEF and the LEF views, and in wide-spacing below on the sealed GDS.
+floorplan-spacing:
+	mkdir -p build/floorplan
+	HTE_ODB=$(RESULTS)/2_floorplan.odb HTE_DEF=build/floorplan/2_floorplan.def \
+	  openroad -exit -no_splash -threads 2 flow/scripts/write_def.tcl
+	python3 scripts/def_gds.py build/floorplan/2_floorplan.def build/floorplan/2_floorplan.gds $(PICTURE_LEFS)
+	python3 scripts/wide_spacing.py build/floorplan/2_floorplan.gds --report build/floorplan/wide_spacing.lyrdb
 
 cases:
 	python3 -m model.gen_cases
@@ -198,6 +209,13 @@ own-checks:
 	  --spef-slow $(SPEF_DIR)/slow_1p08V_125C.spef --spef-fast $(SPEF_DIR)/fast_1p32V_m40C.spef
 	python3 scripts/utilization.py $(RESULTS)/2_floorplan.odb
 	openroad -python -no_splash -exit scripts/top_layer_check.py $(RESULTS)/6_final.odb
+	$(MAKE) wide-spacing
+
+# the wide-line spacing rules on the sealed GDS that the sign-off reads
+WIDE_FROM ?= $(RESULTS)
+wide-spacing:
+	mkdir -p build/wide_spacing
+	python3 scripts/wide_spacing.py $(WIDE_FROM)/hte_chip.gds --report build/wide_spacing/report.lyrdb
 
 # power and IR drop of the scan shift workload; the [[inserted]] hold on test_mode would keep
 # the netlist simulation out of SCAN_MODE, so a copy of the configuration leaves it out

@@ -6,6 +6,10 @@ design = "design.json"
 # found nothing there).
 [decks]
 extra_rules = false
+# The kit's wide-line spacing rules (M1.e, M1.f, Mn.e and Mn.f on Metal2 to Metal5, TM2.bR),
+# written on edges: the kit's deck writes them in a form that marked nothing on run f1's GDS,
+# whose grid broke M5.e and TM2.bR (issue 27). Items: own/wide_spacing/RULE.
+own = ["signoff/rules/wide_spacing.drc"]
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/hte_chip/base/1_2_yosys.v"
