@@ -7,8 +7,8 @@ design = "design.json"
 [decks]
 extra_rules = false
 # The kit's wide-line spacing rules (M1.e, M1.f, Mn.e and Mn.f on Metal2 to Metal5, TM2.bR),
-# written on edges: the kit's deck writes them in a form that marked nothing on run f1's GDS,
-# whose grid broke M5.e and TM2.bR (issue 27). Items: own/wide_spacing/RULE.
+# written on edges, since the form in which the kit's deck writes them marks no pair of two wide
+# shapes. Items: own/wide_spacing/RULE.
 own = ["signoff/rules/wide_spacing.drc"]
 
 [files]

@@ -1,5 +1,6 @@
-"""scripts/wide_spacing.py and its deck, signoff/rules/wide_spacing.drc, on small made-up layouts: a strap beside a via landing, as in run f1's
-core grid, and a pair of wide bars, as in its ring. The rule values are the kit's own file."""
+"""scripts/wide_spacing.py and its deck, signoff/rules/wide_spacing.drc, on small made-up
+layouts: a Metal5 strap beside a via stack's landing on a rail, and a pair of wide TopMetal2 bars
+such as a core ring's. The rule values are the kit's own file."""
 import os
 import pathlib
 import subprocess

@@ -2,13 +2,14 @@
 #
 # The kit's rules M1.e, M1.f, Mn.e and Mn.f (Metal2 to Metal5) and TM2.bR ask for more space
 # beside a wide line than the layer's minimum, where the two run side by side for more than a
-# given length: on Metal5, 0.24 um beside a line wider than 0.39 um over a run of more than
-# 1.0 um. The kit's deck writes each as a separation between the layer and the layer's wide
-# part, and with the KLayout here that form, run through the kit's run_drc.py, marked none of
-# the 729 pairs in run f1's power grid (issue 27). This deck writes them on edges: the edges of the drawn layer that lie on
-# the outline of its wide part (the layer opened by half the width) against each other, and
-# against the layer's other edges, with the rule's space and a projected run of more than the
-# rule's run. A pair of edges is one marker, whichever of the two is the wide one.
+# given length: on Metal5, 0.24 um beside a line wider than 0.39 um over a run of more than 1.0
+# um. The kit's deck writes each as a separation between the layer and the layer's wide part. With
+# the KLayout here, that form marks a narrow line beside a wide one but no pair of two wide
+# shapes, such as a strap beside a wide via landing or two ring bars, so the sign-off's DRC, which
+# runs the kit's deck, does not show those. This deck writes them on edges: the edges of the drawn
+# layer that lie on the outline of its wide part (the layer opened by half the width) against each
+# other, and against the layer's other edges, with the rule's space and a projected run of more
+# than the rule's run. A pair of edges is one marker, whichever of the two is the wide one.
 #
 # Values are read from the kit's rule file at run time. The sign-off runs this deck among its
 # own decks (items own/wide_spacing/RULE); scripts/wide_spacing.py runs it on any GDS, such as
