@@ -3,7 +3,7 @@ hte_chip integration notes
 
 hte_chip is a square die of 2,646 um a side with 84 pads, 21 on each edge, a seal ring and fill. The core is 1,944 um a side. The part keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
 
-The part is not signed off. The figures below come from run f1, the closing routed database (release 1.3), and its sign-off, unless another run is named. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
+The part is not signed off. The figures below come from run f1, the routed database of release 1.3, and its sign-off, unless another run is named. Release 1.3 breaks two of the kit's rules in its power grid, which its sign-off's DRC did not show: M5.e, 727 markers, where each core Metal5 strap stands 0.21 um from the Metal5 landing of the next rail's via stack (0.24 um required beside a line wider than 0.39 um), and TM2.bR, 2 markers, between the core ring's two TopMetal2 bars, 2.0 um apart (5.0 um recommended beside lines wider than 5.0 um over more than 50 um). The power grid of the present flow has neither (run g1, ``runs/r17_wide_spacing_g1.rst``), but run g1 fails the sign-off on setup (-0.045 ns at 3 endpoints), on two SRAM input slews and on one antenna net, so no release carries it yet. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
 
 Pinout
 ------
@@ -445,7 +445,7 @@ Each Liberty model is written by ``write_timing_model`` in an OpenROAD session o
 Open items
 ----------
 
-Each item stands in ``signoff/pending``, and the figures are those of run f1 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run f1, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run f1.
+The first two items stand in ``signoff/pending``; the third is a known issue of release 1.3 that its sign-off does not show. The figures are those of run f1 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. The sign-off's DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run f1, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run f1.
 
 .. list-table::
    :header-rows: 1
@@ -460,3 +460,6 @@ Each item stands in ``signoff/pending``, and the figures are those of run f1 wit
    * - scan group balance
      - 1,209, 2,036, 1,930 and 1,813 flip-flops against 15% (design review D13)
      - test time is set by group 1 (chains of 1,018), about 16% longer than with balanced groups
+   * - kit rules ``hte_chip:drc:rule/M5.e`` and ``hte_chip:drc:rule/TM2.bR``
+     - 727 and 2 markers in the core power grid (at the Metal5 straps, and between the ring's TopMetal2 bars)
+     - a full check of the kit's rules on a chip that holds release 1.3 shows them; the present flow's grid has none (run g1)

@@ -397,3 +397,13 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; 0 antenna nets; DRC and LVS clean
      - 1,077,149
      - r16_rtl_faults_f1.rst
+   * - g1
+     - bc78984 (clean clone; flow inputs as at every later commit of issue 27)
+     - synthesis to sealed GDS with the power grid of de9a038 (ring bars 5.0 um apart, core Metal5 straps midway between rails) and the ECO stage; whole sign-off with --record on f5267b8 (SIGNOFF FAIL, 24 passed: slack, electrical and antenna failed, the top-layer limit open)
+     - -0.045 (3 endpoints of the egress FIFO, func and MBIST)
+     - -0.052
+     - +0.072 (fast; every mode and corner met)
+     - 0
+     - 0 router markers; 1 antenna net; DRC clean, wide-line spacing rules 0; LVS clean
+     - 1,076,550 (sign-off figure, six digits)
+     - r17_wide_spacing_g1.rst

@@ -8,22 +8,45 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run f1](runs/layout.png)
+![routed layout, run g1](runs/layout.png)
 
-**Status: not signed off.** Release 1.3 (below) is run f1: `make gds` from a clean clone of
-fd6c88f, whose flow inputs are those of every later commit, from synthesis through the global
+**Status: not signed off.** The flow of this checkout is run g1: `make gds` from a clean clone
+of bc78984, whose flow inputs are those of every later commit, from synthesis through the global
 route stage, the guide session, the detailed route, the ECO stage on the route's extraction
 (`flow/scripts/eco_stage.tcl`) and a second detailed route, to fill and the sealed GDS; then the
-whole sign-off with `--record` on the configuration of b5011fa. It ends in SIGNOFF OPEN with 28
-checks passed and **none failed**: setup and hold are met in every mode and at every corner
-(worst +0.010 ns and +0.061 ns), the clock, electrical and antenna checks pass, DRC and LVS are
-clean, and the project's own scripts pass (`runs/signoff_f1.txt`, `runs/signoff.csv`,
-`runs/r16_rtl_faults_f1.rst`). The one open check is the locked top-layer limit, which counts
-the ports' TopMetal2 bond pads and so misstates the requirements for a part with a pad ring;
-with it, the scan group balance (D13) stands in `signoff/pending` (see
-[Open items](#open-items)). The RTL changed after the freeze at 55c296c for the reasons named in
-`doc/design_review.rst` and for the five faults of release 1.2 that `runs/r16_rtl_faults_f1.rst`
-lists. The floorplan is in `runs/floorplan.png`.
+whole sign-off with `--record` on the configuration of f5267b8. It ends in **SIGNOFF FAIL**, with
+three checks failed (`runs/signoff_g1.txt`, `runs/r17_wide_spacing_g1.rst`):
+
+- slack: setup misses by 0.045 ns at 3 of 15,488 endpoints, into the egress FIFO, in func and
+  MBIST at the slow corner;
+- electrical: two SRAM data pins are over the slew limit at the slow corner (0.621 and
+  0.603 ns, at most 0.595 ns);
+- antenna: one net, `net26005`, is over the ratio on Metal2 (214.65, at most 200).
+
+Hold is met in every mode and at every corner. DRC is clean, with the kit's wide-line spacing
+rules (M1.e, M1.f, M2.e to M5.f, TM2.bR) run by the project's own deck
+(`signoff/rules/wide_spacing.drc`) inside the sign-off, LVS is clean, and the top-layer limit
+is open as before (see [Open items](#open-items)). Run g1 is not a release. The last release is
+1.3, run f1, whose power grid breaks two kit rules (see [Known issues](#known-issues)). The RTL
+changed after the freeze at 55c296c for the reasons named in `doc/design_review.rst` and for the
+five faults of release 1.2 that `runs/r16_rtl_faults_f1.rst` lists. The floorplan is in
+`runs/floorplan.png`.
+
+## Known issues
+
+Release 1.3 (run f1) breaks two of the kit's rules in its power grid, which the sign-off's DRC
+did not show:
+
+- `hte_chip:drc:rule/M5.e`: 727 markers, 'Min. space beside a line wider than 0.39 um, over a
+  run of more than 1.0 um, is 0.24 um', where each core Metal5 strap stands 0.21 um from the
+  Metal5 landing of the next rail's via stack, such as at (439.60, 1349.05).
+- `hte_chip:drc:rule/TM2.bR`: 2 markers, 'Min. space beside a line wider than 5.0 um, over a
+  run of more than 50.0 um, is 5.0 um', between the core ring's two TopMetal2 bars, 2.0 um
+  apart, at (1322.40, 336.54) and (1322.40, 2309.46).
+
+The grid of this checkout has neither (run g1: 0 markers of either rule, and of the deck's other
+rules, on the sealed GDS), but run g1 fails the sign-off on the three checks above, so no
+release carries it yet.
 
 ## Release 1.3
 
@@ -32,41 +55,44 @@ seal ring and fill, LEF, Liberty at the slow, typical and fast corners, the netl
 without supply pins, SPEF per corner, the SDC of each mode; `scripts/check_views.py` passes with
 218 port figures per corner within 0.10 ps), with the pad map of `doc/pad_map.rst` and the
 integration notes of `doc/integration.rst`. It is **not signed off**: the sign-off ends in
-SIGNOFF OPEN on the top-layer limit, and `signoff run --release` runs only on SIGNOFF PASS, so it
-was not run. Release 1.2 was run e8, whose RTL had the five faults that f1 fixes (a corrupt
-U-VLC field after a lone last quad of the initial line pair, an SPI frame cut by `rst_n` taken
-as a new one, a stale lane result after a `gate_en` write at LANES of 2 or more, a stale beat
-after a FIFO clear, and pulses on `test_mode` and `extest`), and whose func power was measured
-over a window wider than the sustained run. Release 1.1 was run e6 and release 1.0 run n7.
+SIGNOFF OPEN on the top-layer limit, and `signoff run --release` runs only on SIGNOFF PASS, so
+it was not run. Its power grid breaks the kit's rules M5.e and TM2.bR (see [Known
+issues](#known-issues)). Release 1.2 was run e8, whose RTL had the five faults that f1 fixes (a
+corrupt U-VLC field after a lone last quad of the initial line pair, an SPI frame cut by `rst_n`
+taken as a new one, a stale lane result after a `gate_en` write at LANES of 2 or more, a stale
+beat after a FIFO clear, and pulses on `test_mode` and `extest`), and whose func power was
+measured over a window wider than the sustained run. Release 1.1 was run e6 and release 1.0 run
+n7.
 
 ## Targets and results
 
 Figures are at the slow corner in func mode with sign-off parasitics and 5% OCV unless a row
-says otherwise, and come from run f1 (commit fd6c88f) unless another run is named. Records:
-`runs/r16_rtl_faults_f1.rst` (run f1), `runs/r15_eco.rst` (runs e1 to e8),
-`runs/r14_closure_n4.rst` (n4 to n7), `runs/r11_closure_n1.rst` (n1, n3).
+says otherwise, and come from run g1 (commit bc78984, the flow of this checkout) unless another
+run is named. Records: `runs/r17_wide_spacing_g1.rst` (run g1), `runs/r16_rtl_faults_f1.rst`
+(run f1), `runs/r15_eco.rst` (runs e1 to e8), `runs/r14_closure_n4.rst` (n4 to n7),
+`runs/r11_closure_n1.rst` (n1, n3).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns) | setup met in every mode and corner, worst +0.010 ns from smp_data[5] into the ingest's port register through its hold delay cells, +0.220 ns at the smp_ready output (func and MBIST, slow) | sign-off slack |
-| hold, every mode | no violation | met in every mode and corner, worst +0.061 ns (fast); output hold met (+0.102 ns) | sign-off slack |
-| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.352 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
+| core clock | 118 MHz (8.474 ns) | **missed**: setup -0.045 ns at 3 of 15,488 endpoints (0.052 ns in all), from `u_core.u_egress.u_fifo.wr_bin[3]` into the egress FIFO, in func and MBIST at the slow corner; met in shift and capture and at the typical and fast corners; +0.226 ns at the smp_ready output | sign-off slack |
+| hold, every mode | no violation | met in every mode and corner, worst +0.072 ns (fast); output hold met (+0.080 ns) | sign-off slack |
+| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.362 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
 | block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload |
 | ingest stalls in the sustained run | 0 | 0 | bench run workload |
 | cells | about 30,000, ceiling 60,000 | 51,893 logic cells (LANES = 1), buffers and ties aside | sign-off size |
 | outline | die at most 7,001,400 um2 | 7,001,316 um2 (2,646 um square) | sign-off goals |
 | core utilization | 52% | 52.36% at the floorplan | scripts/utilization.py |
-| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.4% lines, 99.3% branches; 29 of 30 (one survivor that no input can show, see Open items), 20 of 20 | sign-off |
+| bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.42% lines, 99.29% branches; 29 of 30 (one survivor that no input can show, see Open items), 20 of 20 | sign-off |
 | scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/965, 907/906; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
-| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge), MBIST (clean and with an injected fault) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF | make netlist-sims |
+| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF; MBIST (clean and with an injected fault) passes on run f1, and its runs on g1 did not finish in the session that made g1 | make netlist-sims |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.846 ns slow, 1.272 ns fast; skew 0.390 ns slow, 0.193 ns fast | scripts/clock_report.py on sign-off SPEF |
-| hold buffers | under 10% of cell area | 3.20% | scripts/clock_report.py |
-| power and static IR drop | 1.6% at each workload's power | func 110.30 mW over the sustained window (first output beat to last input beat), drop 0.523% VDD, 0.460% VSS (maps `runs/img/f1_ir_*.png`); shift workload in SCAN_MODE 51.20 mW, drop 0.249% VDD, 0.202% VSS | sign-off power and ir; make shift-power |
-| global routing | no overflow | 0, and the guide session 0 | run f1 |
-| detailed routing | no marker | 0 router markers; 0 nets over the antenna ratio; the kit's antenna deck in the stricter form finds no marker in an I/O cell, whose inputs the sign-off does not judge | sign-off routing and antenna; make antenna-deck |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.873 ns slow, 1.286 ns fast; skew 0.435 ns slow, 0.230 ns fast | scripts/clock_report.py on sign-off SPEF |
+| hold buffers | under 10% of cell area | 3.12% | scripts/clock_report.py |
+| power and static IR drop | 1.6% at each workload's power | func 110.21 mW over the sustained window (first output beat to last input beat), drop 0.5175% VDD, 0.4411% VSS (maps `runs/img/g1_ir_*.png`); shift workload in SCAN_MODE 51.17 mW, drop 0.253% VDD, 0.197% VSS | sign-off power and ir; make shift-power |
+| global routing | no overflow | 0, and the guide session 0 | run g1 |
+| detailed routing | no marker | 0 router markers; **1 net over the antenna ratio**, `net26005` on Metal2 at `place26005/A`, 214.65 against 200; the kit's antenna deck in the stricter form finds no marker in an I/O cell, whose inputs the sign-off does not judge | sign-off routing and antenna; make antenna-deck |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py |
-| LVS, DRC | clean | LVS clean (431,123 instances, 71,893 nets, 68 ports); DRC clean, main and density decks (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off |
+| LVS, DRC | clean | LVS clean (431,236 instances, 71,928 nets, 68 ports); DRC clean, main and density decks and the project's deck of the kit's wide-line spacing rules, 0 markers (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off; make wide-spacing |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The shift
 workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
@@ -89,11 +115,13 @@ It runs the model's tests (cross-checked against the OpenJPH and OpenJPEG decode
 `imagecodecs`, because the `ojph` package did not install), the unit testbenches, the project's
 own checks against their bad inputs, `signoff run signoff/hte_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early`
-on the placed database and the floorplan check.
+on the placed database, the floorplan check, and the project's deck of the kit's wide-line
+spacing rules on the floorplan's power grid, written to GDS from its DEF (`make
+floorplan-spacing`).
 
 Other targets: `make synth floorplan place cts route final` (flow stages, in `build/orfs`; `route` includes the guide session),
 `make gds` (seal ring and fill, `flow/scripts/seal_fill.py`), `make views` (hand-off views and their check), `make pad-map`, `make pictures`, `make signoff` (rebuild from the checkout, then the whole
-sign-off and the project's own checks), `make shift-power` (power and IR of the shift workload), `make ir-maps` (drop map per rail), `make netlist-sims` (scan, MBIST and TAP simulations on the final netlist with SDF per corner), `make antenna-deck` (the kit's antenna deck on the sealed GDS, for the I/O cells' inputs), `make port-table RUN_NAME=...` (the integration notes' port timing table from the view set), `make cases` (regenerate the bench vectors).
+sign-off and the project's own checks), `make shift-power` (power and IR of the shift workload), `make ir-maps` (drop map per rail), `make netlist-sims` (scan, MBIST and TAP simulations on the final netlist with SDF per corner), `make antenna-deck` (the kit's antenna deck on the sealed GDS, for the I/O cells' inputs), `make wide-spacing` (the wide-line spacing deck on the sealed GDS, also part of `make own-checks`; the sign-off runs the same deck), `make port-table RUN_NAME=...` (the integration notes' port timing table from the view set), `make cases` (regenerate the bench vectors).
 
 `build/` is a scratch folder; link it to a folder under `/var/cache` to keep results between
 sessions.
@@ -114,9 +142,18 @@ sessions.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure, and each record under `runs/` says
-what was run and what was not. From run f1:
+The sign-off's open item stands in `signoff/pending` with its figure, and each record under
+`runs/` says what was run and what was not. From run g1:
 
+- Three checks fail (`runs/r17_wide_spacing_g1.rst`). Setup misses by 0.045 ns at 3 endpoints
+  of the egress FIFO in func and MBIST at the slow corner; on the worst path a `nor2b_1`
+  (`_199283_`) drives 106 fF with a 1.37 ns slew. The SRAM data pins
+  `u_core.u_sbuf.g_sram[2].u_sram.u_macro/A_DIN[3]` and
+  `u_core.u_stream.g_melvlc[1].u_sram.u_macro/A_DIN[11]` have slews of 0.621 and 0.603 ns at
+  the slow corner, against 0.595 ns. `net26005` is over the antenna ratio on Metal2 at the
+  input of `place26005` (214.65, at most 200): the ECO's route ran its three antenna rounds,
+  and four diodes stand on the net within 31 um of the gate. The ECO stage's report, on the
+  flow's own extraction, read +0.09 ns of setup. None of the three is repaired.
 - The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
   no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
 - Scan groups of 1,209 to 2,036 flip-flops against a 15% balance (D13), stated with its cause
@@ -125,15 +162,14 @@ what was run and what was not. From run f1:
   and the bond pads), whose LEF has no gate area. `make antenna-deck` stands in for those
   nets: it runs the kit's KLayout antenna deck, in the stricter form that the sign-off's notes
   give, on the sealed GDS, and `scripts/antenna_deck.py` fails on any marker in an I/O cell. On
-  run f1 it found 8 markers and none in an I/O cell. All 8 lie at one `o21ai_1` gate; the
-  stricter deck does not count a diode that only a higher layer joins, and the sign-off's
-  antenna check passes that net. It was not examined further (`runs/r16_rtl_faults_f1.rst`).
+  run g1 it found 28 markers and none in an I/O cell: 12 at `place26005`, the gate that the
+  sign-off fails, and 16 at two SRAM pins (`u_core.u_sbuf.g_sram[0]` near (615, 1481) and
+  `u_core.u_stream.g_magsgn[1]` near (2036, 828)), whose nets the sign-off's antenna check
+  passes. The SRAM markers were not examined further.
 - One mutant of the sign-off's draw survives: `u_core.u_ingest.u_sync_stall.stage_1` without
   its reset. No input can show it, since the core domain leaves reset three `core_clk` edges
   after `rst_n` rises and `stage_1` samples the stall count, held at 0 by the port domain's
   reset, on each of them. The mutants check passes with 29 of 30.
-- The worst setup slack, +0.010 ns, is on the sample port's input path, where eight hold delay
-  cells that the fast corner needs take the slow corner's margin.
 - The detailed router of this OpenROAD cannot read back its own routed database (DRT-1010 on
   56 nets at off-grid macro and pad pins, then 708,576 violations, `runs/r15_eco.rst`), so the
   ECO stage makes its edits in the global route stage's database and the design is routed
