@@ -183,8 +183,8 @@ layer, no signal wire or via above Metal5; wide spacing), ``make ir-maps``
 ``place26005``, the gate that the sign-off fails, and 16 at two SRAM pins, near (615, 1481) on
 ``u_core.u_sbuf.g_sram[0]`` and near (2036, 828) on ``u_core.u_stream.g_magsgn[1]``, whose nets
 the sign-off passes; those were not examined further) and ``make -j4 netlist-sims`` with SDF
-from g1's sign-off SPEF: scan (inputs 0.0 and 4.0 ns after the edge) and TAP pass at the slow
-and fast corners; the MBIST runs had not finished when this record was written.
+from g1's sign-off SPEF: scan (inputs 0.0 and 4.0 ns after the edge), TAP, and MBIST clean
+and with an injected fault, all passing at the slow and fast corners.
 
 Not run on g1: ``make views`` and ``make port-table``, since g1 is not a release (the view set
 and the integration notes' port table stay those of release 1.3, run f1); ``signoff run
