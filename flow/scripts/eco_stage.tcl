@@ -1,9 +1,10 @@
 # ECO timed on the routed database's extraction, in four steps, each run with
 #   make run RUN_SCRIPT=.../eco_stage.tcl ECO_STEP=<step> CORNERS=<corner>
 # after the detailed route (make route). The edits are timed on OpenRCX's extraction of the
-# routed database with the platform's rules (the deck that the sign-off's extraction reads), not
-# on placement or global-route estimates: run n7's global route stage met every figure below on
-# its estimates and missed them once routed (runs/r14_closure_n4.rst).
+# routed database with the platform's rules, scaled to each corner as the sign-off scales its own
+# extraction of those rules (hte_extract below), not on placement or global-route estimates: run
+# n7's global route stage met every figure below on its estimates and missed them once routed
+# (runs/r14_closure_n4.rst).
 #
 # The edits go into the global route stage's database, and the flow's own guide session and
 # detailed route stage then run again on it. The detailed router of this OpenROAD cannot read
@@ -13,9 +14,16 @@
 # minimum-area patches, 16,545 Metal2 markers at the sign-off's routing check.
 #
 # Step extract (CORNERS=slow): the routed database (5_4_eco_input.odb, a copy of the first
-#   5_route.odb) is extracted into 5_4_eco_routed.spef, and its worst paths are reported.
+#   5_route.odb) is extracted into 5_4_eco_routed_slow.spef and 5_4_eco_routed_fast.spef, and its
+#   worst paths are reported. The antenna diodes that the detailed route's repair added are listed
+#   in 5_4_eco_diodes.txt.
 # Step clocks (CORNERS=slow), on the global route stage's database (5_4_eco_grt.odb, a copy of
 #   5_1_grt.odb), written as 5_4_eco_clocks.odb:
+#   * antenna diodes: those of the list go back in at their places under names of their own
+#     (eco_diode_N), so that the second route's antenna rounds start from the first route's
+#     result and not from the global route's. In run g1 the second route's first round found
+#     140 nets and put in 267 diodes, and its third still left net26005 over the ratio (214.65
+#     against 200 at the sign-off) with no room for a diode beside the gate.
 #   * core clock skew: the delay cells that the tree stage's balance put ahead of the groups'
 #     clock gates and the ungated registers were sized on placement estimates; on routed
 #     parasitics run n7's ungated registers came 0.35 ns after the latest group and group 3
@@ -28,6 +36,7 @@
 #   * clock-pin slew: a clock sink far from its leaf driver (run n7: the tdo register 1.3 mm
 #     from its TCK leaf buffer, 177 ps against 150 at the typical corner) gets a buffer halfway.
 #   * repair_design: slew and capacitance (run n7: 21 and 1 pins).
+#   * repair_timing: setup at the slow corner with a margin (see there).
 # Step hold (CORNERS=fast), written as 5_4_eco_hold.odb and .def for the guide session:
 #   * hold repair at the fast corner alone, in the functional constraints, ahead of the output
 #     pads, and for the scan inputs and synchronizers in test mode (scan_hold.tcl). Run n7:
@@ -54,11 +63,45 @@ load_design $input $sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc hte_extract {spef} {
+# The sign-off extracts the platform's rules once, at their nominal capacitance, and reads the
+# result at the slow corner with every capacitance 1.12 times as large (maximum RC) and at the
+# fast corner 0.88 times (minimum RC), by the capacitance unit in the SPEF's header (run g1's
+# parasitics: *C_UNIT 1.12 PF and 0.88 PF). The flow's extraction is read the same way: in run g1
+# the ECO's report read the worst core_clk setup path at +0.21 ns on the nominal extraction of
+# the second route, and the sign-off read the same path at -0.045 ns, and two SRAM data pins
+# inside the slew limit that the sign-off read over it.
+set hte_cap_scale {slow 1.12 fast 0.88}
+
+# A copy of a SPEF with the capacitance unit of its header scaled
+proc hte_scale_spef {in out scale} {
+  set fin [open $in r]
+  set fout [open $out w]
+  set done 0
+  while {!$done && [gets $fin line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line [format "*C_UNIT %.6g %s" [expr {$value * $scale}] $unit]
+      set done 1
+    }
+    puts $fout $line
+  }
+  if {!$done} {
+    utl::error FLW 991 "eco_stage: no *C_UNIT line in $in"
+  }
+  fcopy $fin $fout
+  close $fin
+  close $fout
+}
+
+# extraction into BASE.spef and the corner copies BASE_slow.spef and BASE_fast.spef; the loaded
+# corner's copy is read
+proc hte_extract {base} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  write_spef $base.spef
+  dict for {corner scale} $::hte_cap_scale {
+    hte_scale_spef $base.spef ${base}_$corner.spef $scale
+  }
+  read_spef ${base}_$::env(CORNERS).spef
 }
 
 proc hte_eco_report {label} {
@@ -446,10 +489,76 @@ proc hte_eco_output_hold {margin} {
 
 # ---------------------------------------------------------------------------------------------
 
-set spef_routed $::env(RESULTS_DIR)/5_4_eco_routed.spef
+# ---------------------------------------------------------------------------------------------
+# antenna diodes of the first route
+
+set diode_list $::env(RESULTS_DIR)/5_4_eco_diodes.txt
+
+# each diode of the database: name, master, x, y, orientation and the net on its signal pin
+proc hte_write_diodes {path} {
+  set out [open $path w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      continue
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        set net [[$iterm getNet] getName]
+      }
+    }
+    if {$net eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts $out [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] $net]
+    incr count
+  }
+  close $out
+  utl::info FLW 992 "eco_stage: $count antenna diodes listed in $path"
+}
+
+# The diodes of the list that this database lacks go in at their places. A diode whose net this
+# database does not have is left out and counted.
+proc hte_add_diodes {path} {
+  set block [ord::get_db_block]
+  set in [open $path r]
+  set added 0
+  set kept 0
+  set unmatched 0
+  while {[gets $in line] >= 0} {
+    lassign $line name master_name x y orient net_name
+    if {[$block findInst $name] ne "NULL"} {
+      incr kept
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      incr unmatched
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set cell [odb::dbInst_create $block $master "eco_diode_[incr ::hte_eco_cells]"]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        $iterm connect $net
+      }
+    }
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr added
+  }
+  close $in
+  utl::info FLW 993 "eco_stage: $added diodes of the first route added, $kept already here, $unmatched without their net"
+}
+
+set spef_routed $::env(RESULTS_DIR)/5_4_eco_routed
 
 switch $step {
   extract {
+    hte_write_diodes $diode_list
     hte_extract $spef_routed
     hte_eco_report "the detailed route's database, on its extraction"
     hte_eco_core_skew 10.0
@@ -457,7 +566,7 @@ switch $step {
     exit
   }
   report {
-    hte_extract $::env(RESULTS_DIR)/5_4_eco_report.spef
+    hte_extract $::env(RESULTS_DIR)/5_4_eco_report
     hte_eco_report "after the ECO and the second detailed route, on its extraction"
     hte_eco_core_skew 10.0
     hte_eco_smp_skew 10.0
@@ -466,7 +575,7 @@ switch $step {
   }
 }
 
-read_spef $spef_routed
+read_spef ${spef_routed}_$::env(CORNERS).spef
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -476,6 +585,7 @@ foreach inst [$block getInsts] {
 }
 
 if {$step eq "clocks"} {
+  hte_add_diodes $diode_list
   hte_eco_clock_slew 0.16
   hte_eco_core_skew 0.45
   hte_eco_smp_skew 0.35
@@ -511,7 +621,7 @@ if {$step eq "clocks"} {
   # and 0.67 ns, where the pin loads alone gave 0.05). The repair then runs again with the same
   # margins, and its fanout buffers come out as before.
   estimate_parasitics -placement
-  read_spef $spef_routed
+  read_spef ${spef_routed}_$::env(CORNERS).spef
   utl::info FLW 989 "eco_stage: slew and capacitance with the new nets estimated, before the second pass"
   report_check_types -max_slew -max_capacitance -violators
   set nets_before [llength [$block getNets]]
@@ -530,8 +640,23 @@ if {$step eq "clocks"} {
   detailed_placement
   check_placement
   estimate_parasitics -placement
-  read_spef $spef_routed
+  read_spef ${spef_routed}_$::env(CORNERS).spef
   utl::info FLW 989 "eco_stage: slew and capacitance with the new nets estimated, after the second pass"
+  report_check_types -max_slew -max_capacitance -violators
+  # Setup at the slow corner, by sizing and pin swaps alone, so that no net is made that the
+  # extraction has not seen. In run g1 the sign-off read -0.045 ns at three egress FIFO
+  # endpoints, on a path where a nor2b_1 drove 106 fF with a 1.37 ns slew; the margin covers the
+  # second route's changes to the nets.
+  report_worst_slack -max
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -verbose
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  read_spef ${spef_routed}_$::env(CORNERS).spef
+  utl::info FLW 994 "eco_stage: after the setup repair"
+  report_worst_slack -max
+  report_checks -path_delay max -group_path_count 5 -format end
   report_check_types -max_slew -max_capacitance -violators
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clocks.odb
   exit
