@@ -16,7 +16,8 @@
 # Step extract (CORNERS=slow): the routed database (5_4_eco_input.odb, a copy of the first
 #   5_route.odb) is extracted into 5_4_eco_routed_slow.spef and 5_4_eco_routed_fast.spef, and its
 #   worst paths are reported. The antenna diodes that the detailed route's repair added are listed
-#   in 5_4_eco_diodes.txt.
+#   in 5_4_eco_diodes.txt, and the gate pins still over an antenna ratio in
+#   5_4_eco_antenna_pins.txt.
 # Step clocks (CORNERS=slow), on the global route stage's database (5_4_eco_grt.odb, a copy of
 #   5_1_grt.odb), written as 5_4_eco_clocks.odb:
 #   * antenna diodes: those of the list go back in at their places under names of their own
@@ -37,6 +38,8 @@
 #     from its TCK leaf buffer, 177 ps against 150 at the typical corner) gets a buffer halfway.
 #   * repair_design: slew and capacitance (run n7: 21 and 1 pins).
 #   * repair_timing: setup at the slow corner with a margin (see there).
+#   * antenna sizing: a cell whose input the first route left over an antenna ratio gets a
+#     larger drive of the same cell, with more gate area (see there).
 # Step hold (CORNERS=fast), written as 5_4_eco_hold.odb and .def for the guide session:
 #   * hold repair at the fast corner alone, in the functional constraints, ahead of the output
 #     pads, and for the scan inputs and synchronizers in test mode (scan_hold.tcl). Run n7:
@@ -554,11 +557,111 @@ proc hte_add_diodes {path} {
   utl::info FLW 993 "eco_stage: $added diodes of the first route added, $kept already here, $unmatched without their net"
 }
 
+# ---------------------------------------------------------------------------------------------
+# gates over the antenna ratio after the first route
+
+set antenna_report $::env(RESULTS_DIR)/5_4_eco_antenna.txt
+set antenna_pins $::env(RESULTS_DIR)/5_4_eco_antenna_pins.txt
+
+# The first route's antenna check, and from its report each gate pin over a cumulative ratio:
+# instance, pin, layer, ratio and limit
+proc hte_write_antenna_pins {report path} {
+  check_antennas -verbose -report_file $report
+  set in [open $report r]
+  set out [open $path w]
+  set count 0
+  set pin ""
+  set layer ""
+  set ratio ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin [string map {\\ {}} $name]
+    } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*Cumulative area ratio:\s+(\S+)} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {^\s*Required ratio:\s+(\S+)\s+\(Cumulative area\)\s+\(VIOLATED\)} $line -> limit]} {
+      set slash [string last / $pin]
+      puts $out [list [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end] \
+        $layer $ratio $limit]
+      incr count
+    }
+  }
+  close $in
+  close $out
+  utl::info FLW 995 "eco_stage: $count gate pins over an antenna ratio after the first route, listed in $path"
+}
+
+# each input pin's gate area in the standard cells' LEF: dict of master,pin
+proc hte_gate_areas {} {
+  set areas [dict create]
+  set in [open $::env(SC_LEF) r]
+  set master ""
+  set pin ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+      set master $name
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+      dict set areas $master,$pin $area
+    }
+  }
+  close $in
+  return $areas
+}
+
+# A gate over the ratio after the first route, which the second route's diodes did not mend in
+# runs g1 and g2 (place26005/A, a buf_1, with its Metal2 wire at 224 times its gate area and no
+# room beside it for a diode), gets the same cell at the smallest larger drive whose gate area
+# brings the first route's ratio to 80% of the limit or under. Pins of macros and cells without
+# a larger drive are left to the second route's diodes and counted.
+proc hte_antenna_sizing {path} {
+  set block [ord::get_db_block]
+  set areas [hte_gate_areas]
+  set in [open $path r]
+  set sized 0
+  set left 0
+  while {[gets $in line] >= 0} {
+    lassign $line inst_name pin ratio_layer ratio limit
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]
+        || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem drive]
+        || ![dict exists $areas [[$inst getMaster] getName],$pin]} {
+      incr left
+      continue
+    }
+    set area [dict get $areas [[$inst getMaster] getName],$pin]
+    set needed [expr {$area * $ratio / (0.8 * $limit)}]
+    set choice ""
+    foreach candidate {2 4 8 16} {
+      set master [[ord::get_db] findMaster $stem$candidate]
+      if {$candidate > $drive && $master ne "NULL" && [dict exists $areas $stem$candidate,$pin]
+          && [dict get $areas $stem$candidate,$pin] >= $needed} {
+        set choice $master
+        break
+      }
+    }
+    if {$choice eq ""} {
+      incr left
+      continue
+    }
+    utl::info FLW 996 [format "eco antenna: %s/%s at %.2f on %s (at most %.0f); %s for %s, gate area %.4f for %.4f um2" \
+      $inst_name $pin $ratio $ratio_layer $limit [$choice getName] [[$inst getMaster] getName] \
+      [dict get $areas [$choice getName],$pin] $area]
+    $inst swapMaster $choice
+    incr sized
+  }
+  close $in
+  utl::info FLW 997 "eco_stage: $sized gates sized for the antenna ratio, $left pins left to the route's diodes"
+}
+
 set spef_routed $::env(RESULTS_DIR)/5_4_eco_routed
 
 switch $step {
   extract {
     hte_write_diodes $diode_list
+    hte_write_antenna_pins $antenna_report $antenna_pins
     hte_extract $spef_routed
     hte_eco_report "the detailed route's database, on its extraction"
     hte_eco_core_skew 10.0
@@ -649,7 +752,8 @@ if {$step eq "clocks"} {
   # second route's changes to the nets.
   report_worst_slack -max
   repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -verbose
+    -skip_size_down -verbose
+  hte_antenna_sizing $antenna_pins
   detailed_placement
   check_placement
   estimate_parasitics -placement
