@@ -40,6 +40,7 @@
 #   * repair_timing: setup at the slow corner with a margin (see there).
 #   * antenna sizing: a cell whose input the first route left over an antenna ratio gets a
 #     larger drive of the same cell, with more gate area (see there).
+#   * SRAM inputs: the drivers of SRAM inputs above half the slew limit get a larger drive.
 # Step hold (CORNERS=fast), written as 5_4_eco_hold.odb and .def for the guide session:
 #   * hold repair at the fast corner alone, in the functional constraints, ahead of the output
 #     pads, and for the scan inputs and synchronizers in test mode (scan_hold.tcl). Run n7:
@@ -656,6 +657,61 @@ proc hte_antenna_sizing {path} {
   utl::info FLW 997 "eco_stage: $sized gates sized for the antenna ratio, $left pins left to the route's diodes"
 }
 
+# ---------------------------------------------------------------------------------------------
+# SRAM inputs
+
+# The SRAMs' inputs allow 0.5952 ns of slew at the slow corner (their Liberty's max_transition),
+# and the second route can lengthen their nets by more than the repair's margin: in run g1 two
+# data pins came out at 0.621 and 0.603 ns, and in run g2 u_core.u_sbuf.g_sram[3]'s A_DIN[49],
+# driven by a buf_1 300 um away, came out at 0.709 ns, where the first route's extraction had
+# held it under the 25% margin of the repair (at most 0.446 ns). The driver of each SRAM input
+# whose slew on the first route is above half the limit gets the next larger drive of its cell,
+# until it is under that or there is none.
+set hte_macro_slew_target 0.2976
+
+proc hte_macro_input_slew {target} {
+  set sized 0
+  set left {}
+  set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+  foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    for {set step 0} {$step < 4} {incr step} {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $target} {
+        break
+      }
+      set driver [hte_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set old [[$inst getMaster] getName]
+      set choice ""
+      if {[regexp {^(sg13g2_.*_)(\d+)$} $old -> stem drive]} {
+        foreach candidate {2 4 8 16} {
+          set master [[ord::get_db] findMaster $stem$candidate]
+          if {$candidate > $drive && $master ne "NULL"} {
+            set choice $master
+            break
+          }
+        }
+      }
+      if {$choice eq "" || ![$inst swapMaster $choice]} {
+        lappend left [get_full_name $pin]
+        break
+      }
+      utl::info FLW 998 [format "eco SRAM input: %s at %.3f ns; driver %s from %s to %s" \
+        [get_full_name $pin] $slew [$inst getName] $old [$choice getName]]
+      incr sized
+    }
+  }
+  utl::info FLW 999 "eco_stage: $sized drivers of SRAM inputs sized; [llength $left] inputs above [format %.3f $target] ns without a larger driver: $left"
+}
+
 set spef_routed $::env(RESULTS_DIR)/5_4_eco_routed
 
 switch $step {
@@ -754,6 +810,7 @@ if {$step eq "clocks"} {
   repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_size_down -verbose
   hte_antenna_sizing $antenna_pins
+  hte_macro_input_slew $hte_macro_slew_target
   detailed_placement
   check_placement
   estimate_parasitics -placement
