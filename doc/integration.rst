@@ -3,7 +3,7 @@ hte_chip integration notes
 
 hte_chip is a square die of 2,646 um a side with 84 pads, 21 on each edge, a seal ring and fill. The core is 1,944 um a side. The part keeps the pinout of the part that it replaces. The core runs from a 1.20 V supply (1.08 V to 1.32 V over the sign-off corners) and the pads from a 3.3 V I/O supply (3.0 V to 3.6 V). All signal pads are 3.3 V cells of the IHP SG13G2 I/O library, ``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs, and the outputs are rated for a 5 pF board load.
 
-The part is not signed off. The figures below come from run f1, the routed database of release 1.3, and its sign-off, unless another run is named. Release 1.3 breaks two of the kit's rules in its power grid, which its sign-off's DRC did not show: M5.e, 727 markers, where each core Metal5 strap stands 0.21 um from the Metal5 landing of the next rail's via stack (0.24 um required beside a line wider than 0.39 um), and TM2.bR, 2 markers, between the core ring's two TopMetal2 bars, 2.0 um apart (5.0 um recommended beside lines wider than 5.0 um over more than 50 um). The power grid of the present flow has neither (run g1, ``runs/r17_wide_spacing_g1.rst``), but run g1 fails the sign-off on setup (-0.045 ns at 3 endpoints), on two SRAM input slews and on one antenna net, so no release carries it yet. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still fails are listed at the end with their figures, because several of them limit how the part may be used.
+The part is not signed off: its sign-off ends in SIGNOFF OPEN, with every check passed but the top-layer limit, which counts the signal pads' own TopMetal2 bond pads (see Open items). The figures below come from run g4, the routed database of release 1.4, and its sign-off, unless another run is named. Release 1.3 (run f1) broke two of the kit's rules in its power grid, which its sign-off's DRC did not show: M5.e, 727 markers, where each core Metal5 strap stood 0.21 um from the Metal5 landing of the next rail's via stack (0.24 um required beside a line wider than 0.39 um), and TM2.bR, 2 markers, between the core ring's two TopMetal2 bars, 2.0 um apart (5.0 um recommended beside lines wider than 5.0 um over more than 50 um). Release 1.4 has neither (``runs/r17_wide_spacing_g1.rst``, ``runs/r18_eco_corners_g4.rst``) and replaces release 1.3. The run table in ``runs/runs.rst`` gives each run's commits. The items that the sign-off still leaves open are listed at the end with their figures.
 
 Pinout
 ------
@@ -178,12 +178,12 @@ Reset sequence
 3. Release ``rst_n``. The core domain leaves reset on the third rising edge of ``core_clk`` and the port domain on the third rising edge of ``smp_clk``.
 4. Wait for ``smp_ready`` to rise, within 16 ``smp_clk`` cycles at the nominal frequencies, then send the first header.
 
-``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 4.6 ns before a rising ``tck`` edge (recovery at the slow corner, from the models below). ``spi_cs_n`` must be high until the fifth rising ``core_clk`` edge after ``rst_n`` rises, because the SPI slave takes a frame only from a falling edge of ``spi_cs_n`` that it has seen since reset. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
+``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain, so its release needs no timing against any clock. ``trst_n`` is asynchronous too, but its release should come at least 2.9 ns before a rising ``tck`` edge and 2.3 ns before a falling one (recovery at the slow corner, from the run g4 models below). ``spi_cs_n`` must be high until the fifth rising ``core_clk`` edge after ``rst_n`` rises, because the SPI slave takes a frame only from a falling edge of ``spi_cs_n`` that it has seen since reset. A soft reset (write 0x0003 to CTRL, or 0x0002 to leave the clock gates open) clears the coding pipeline without touching the registers, and ``smp_ready`` rises again when it has completed. A soft reset and ``rst_n`` both cut short a frame on the output port, so the FPGA must discard a partial frame after either. The behaviour of each reset at the pins is given in the interface reference (Resets at the pins).
 
 Port timing
 -----------
 
-The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run f1, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
+The budgets of the interface reference hold at the pins against the clock that times each port. The table gives the part's own requirement at each corner, read from the Liberty models of the view set (run g4, sign-off parasitics, 5 pF on every output, an ideal input edge). The models carry neither the 5% OCV nor the clock uncertainty of the sign-off, so they show the margin of the design itself, and the sign-off's results with OCV are listed under open items. A setup or hold figure is the time before or after the clock edge at the pin that the data must hold. A negative hold figure means that the data may change that much before the edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,39 +196,39 @@ The budgets of the interface reference hold at the pins against the clock that t
      - fast
    * - ``smp_data``, ``smp_valid`` setup to rising ``smp_clk``
      - at most 6.0
-     - 5.15
-     - 3.05
-     - 1.92
+     - 5.03
+     - 2.98
+     - 1.87
    * - ``smp_data``, ``smp_valid`` hold after rising ``smp_clk``
      - at most 0.0
-     - -1.90
-     - -1.05
-     - -0.64
+     - -2.08
+     - -1.15
+     - -0.69
    * - rising ``smp_clk`` to ``smp_ready``, latest
      - at most 5.5
-     - 4.45
-     - 2.69
+     - 4.46
+     - 2.70
      - 1.85
    * - rising ``smp_clk`` to ``smp_ready``, earliest
      - at least 0.0
-     - 4.25
-     - 2.38
+     - 4.26
+     - 2.39
      - 1.54
    * - rising ``smp_clk`` to rising ``out_clk``
      -
-     - 5.22 to 5.31
-     - 3.25 to 3.31
-     - 2.27 to 2.32
+     - 5.21 to 5.29
+     - 3.24 to 3.30
+     - 2.27 to 2.31
    * - rising ``smp_clk`` to ``out_data``, ``out_valid``
      -
-     - 6.62 to 7.25
-     - 3.93 to 4.52
-     - 2.61 to 3.11
+     - 6.61 to 7.56
+     - 3.92 to 4.69
+     - 2.61 to 3.21
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, latest
      - at most 5.5
-     - 2.03
-     - 1.27
-     - 0.84
+     - 2.35
+     - 1.45
+     - 0.94
    * - rising ``out_clk`` to ``out_data``, ``out_valid``, earliest
      - at least 0.0
      - 1.32
@@ -236,28 +236,28 @@ The budgets of the interface reference hold at the pins against the clock that t
      - 0.30
    * - ``tms``, ``tdi`` setup to rising ``tck``
      - at most 30.0
-     - 4.57
-     - 2.68
-     - 1.65
+     - 5.68
+     - 3.33
+     - 2.06
    * - ``tms``, ``tdi`` hold after rising ``tck``
      - at most 0.0
-     - -1.91
-     - -1.06
-     - -0.60
+     - -2.46
+     - -1.36
+     - -0.77
    * - rising ``tck`` to ``tdo``, latest
      - at most 30.0
-     - 5.41
-     - 3.37
-     - 2.36
+     - 5.54
+     - 3.42
+     - 2.37
    * - rising ``tck`` to ``tdo``, earliest (TDO hold)
      -
-     - 5.07
-     - 2.96
-     - 1.98
+     - 5.21
+     - 3.02
+     - 2.00
 
-The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.30 to 2.03 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
+The budgets follow from the interface reference. The sample port's inputs may change 0.0 to 4.0 ns after a rising ``smp_clk`` edge, which leaves 6.0 ns of the 10 ns period for setup and none for hold. ``smp_ready`` must be valid 4.5 ns before the next edge. The output port is forwarded: ``out_data`` and ``out_valid`` leave on the same ``smp_clk`` edge as the ``out_clk`` echo, so the FPGA sees them change 0.30 to 2.35 ns after the rising ``out_clk`` edge that goes with them, over all three corners, and captures them on the next rising edge of ``out_clk``. This window holds at the part's pins. Any difference between the board delays of ``out_clk`` and of the data lines adds to it, as does the FPGA's own clock insertion. On the sample port the FPGA forwards ``smp_clk`` and must keep its data changes, board skew included, within 0.0 to 4.0 ns after the ``smp_clk`` edge at the part's pins.
 
-The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 1.98 ns, the earliest ``tdo`` change at the fast corner.
+The TAP pins have 40% of the TCK period on each side. A device that samples ``tdo`` on the same rising ``tck`` edge that launches the next bit needs a hold time below 2.00 ns, the earliest ``tdo`` change at the fast corner.
 
 The models also carry arcs that the board does not need. ``smp_data[0]`` to ``smp_data[3]``, ``smp_data[6]`` and ``smp_data[7]`` have checks against ``core_clk``, which are their scan-input paths to the first flip-flop of a chain, timed in the functional view although ``scan_en`` is low there. ``spi_cs_n``, ``spi_mosi`` and ``spi_miso`` are timed against ``core_clk``, which samples them. The SPI timing at the pins is the table of the interface reference (SPI port, Timing), and ``rst_n`` has only its minimum length.
 
@@ -287,21 +287,21 @@ Each workload is simulated on the final netlist, and the sign-off computes its p
      - VSS drop
      - VDD and VSS drop at 1.25 times the power
    * - func
-     - f1
-     - 110.30 mW
-     - 0.523% (6.28 mV)
-     - 0.460% (5.52 mV)
-     - 0.65% and 0.58%
+     - g4
+     - 110.22 mW
+     - 0.517% (6.20 mV)
+     - 0.441% (5.29 mV)
+     - 0.65% and 0.55%
    * - shift
-     - f1
+     - g4
      - 51.20 mW
-     - 0.249% (2.99 mV)
-     - 0.202% (2.42 mV)
-     - 0.31% and 0.25%
+     - 0.252% (3.03 mV)
+     - 0.197% (2.37 mV)
+     - 0.32% and 0.25%
 
-The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. The func workload's drop maps are ``runs/img/f1_ir_vdd.png`` and ``runs/img/f1_ir_vss.png``. The shift figures come from ``make shift-power``, which runs the sign-off's power and IR checks on the scan shift run of the same database.
+The requirement is a static drop of at most 2% per rail at 1.25 times each workload's power. Static drop scales with current, so the last column is 1.25 times the measured drop, and the sign-off holds the drop at the workload power to 1.6%. The IR figures are static drops on the core grid with ideal supplies at the six ``VDD`` and six ``VSS`` pads, and they leave out the pads' own current. The func workload's drop maps are ``runs/img/g4_ir_vdd.png`` and ``runs/img/g4_ir_vss.png``. The shift figures come from ``make shift-power``, which runs the sign-off's power and IR checks on the scan shift run of the same database.
 
-In func mode the clock trees take 36.6 mW, the registers 30.9 mW, the logic 9.5 mW, the SRAMs 8.4 mW and the pads 25.0 mW. In shift mode the same parts take 9.6, 16.2, 8.1, 9.1 and 8.1 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured.
+In func mode the clock trees take 36.4 mW, the registers 30.9 mW, the logic 9.5 mW, the SRAMs 8.4 mW and the pads 25.0 mW. In shift mode the same parts take 9.6, 16.2, 8.2, 9.1 and 8.1 mW. Leakage is 0.02 mW in both. The activity comes from simulations without cell delays, so glitch power is left out. Capture and MBIST power were not measured.
 
 Test access port
 ----------------
@@ -366,7 +366,7 @@ The pins that are not scan pins keep their functional drivers in test mode: ``ou
      - Group
      - Scan input
      - Scan output
-     - Flip-flops (run f1)
+     - Flip-flops (run g4)
    * - 0
      - 0
      - ``smp_data[0]``
@@ -440,12 +440,12 @@ Hand-off views
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own with only that corner loaded, because with several corners loaded the tool merges the clock-to-output times of all of them. It is written from the func constraints without the board driver, which would add its delay to every clock pin and input, and with ``out_clk`` as an echo of ``smp_clk``, so that ``out_clk`` has a clock-to-output arc from ``smp_clk`` like the data that it forwards. A model holds setup and hold against the capturing clock, the latest clock-to-output against a 1 to 15 pF load and the clock tree delays. It holds no earliest clock-to-output, no OCV and no clock uncertainty, and it models func mode only. The test modes are timed by their SDC files.
 
-``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run f1 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
+``scripts/check_views.py`` runs at the end of ``make views``. OpenSTA reads the kit Liberty, each netlist, every mode's SDC, and each corner's SPEF with the func SDC, and works out every port's setup, hold and clock-to-output by the model's definition. Each figure must match the corner's model within 1 ps, and every port and arc must appear on both sides. KLayout reads the GDS and the LEF, which must have the one top cell ``hte_chip``, the same die box and the same 68 pins, each LEF pin on a GDS label of its name. On run g4 the check compared 218 figures per corner with at most 0.10 ps of difference, and passed. With ``smp_valid`` removed from the fast model and 30 ps added to a ``tdo`` arc it failed with six misses. ``tests/test_views.py`` keeps such failures on a small hand-made view set.
 
 Open items
 ----------
 
-The first two items stand in ``signoff/pending``; the third is a known issue of release 1.3 that its sign-off does not show. The figures are those of run f1 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. The sign-off's DRC, LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run f1, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run f1.
+The two items stand in ``signoff/pending``. The figures are those of run g4 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. The sign-off's DRC (with the project's deck of the kit's wide-line spacing rules), LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run g4, and the scan and TAP simulations on its netlist pass at the slow and fast corners; its MBIST simulations had not ended when these notes were written. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run g4. Its 24 markers all lie inside three SRAM macros, and were not examined further.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +460,3 @@ The first two items stand in ``signoff/pending``; the third is a known issue of 
    * - scan group balance
      - 1,209, 2,036, 1,930 and 1,813 flip-flops against 15% (design review D13)
      - test time is set by group 1 (chains of 1,018), about 16% longer than with balanced groups
-   * - kit rules ``hte_chip:drc:rule/M5.e`` and ``hte_chip:drc:rule/TM2.bR``
-     - 727 and 2 markers in the core power grid (at the Metal5 straps, and between the ring's TopMetal2 bars)
-     - a full check of the kit's rules on a chip that holds release 1.3 shows them; the present flow's grid has none (run g1)

@@ -407,3 +407,33 @@ func mode unless the record says otherwise. A dash means the stage was not reach
      - 0 router markers; 1 antenna net; DRC clean, wide-line spacing rules 0; LVS clean
      - 1,076,550 (sign-off figure, six digits)
      - r17_wide_spacing_g1.rst
+   * - g2
+     - 526f3b9 (clean clone; stages up to the first detailed route from g1's build)
+     - ECO on the sign-off's corner scaling, setup repair by sizing, the first route's diodes carried over; second route to sealed GDS; sign-off with --record stopped after 12 checks (slack passed; antenna and electrical failed)
+     - met (slack check passed, 78 of 78 items)
+     - 0
+     - met (slack check passed)
+     - 0
+     - 0 router markers; 1 antenna net (``net26005``, 213.26); 1 SRAM input over its slew limit (0.709 ns)
+     - -
+     - r18_eco_corners_g4.rst
+   * - g3
+     - d418bc8 (clean clone; stages up to the first detailed route from g1's build)
+     - as g2 with the antenna sizing of the ECO; stopped in the second route once g4 had finished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r18_eco_corners_g4.rst
+   * - g4
+     - 0a096ce (clean clone; stages up to the first detailed route from g1's build; flow inputs as at every later commit of issue 27)
+     - as g3 with the SRAM input sizing of the ECO; second route to sealed GDS; whole sign-off with --record (SIGNOFF OPEN, 27 passed, none failed: the top-layer limit alone open); release 1.4
+     - +0.143 (every mode and corner met)
+     - 0
+     - +0.080 (fast; every mode and corner met)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC clean, wide-line spacing rules 0; LVS clean
+     - 1,078,434
+     - r18_eco_corners_g4.rst

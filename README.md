@@ -8,29 +8,27 @@ fits the block's byte budget, and returns the segment and its length on a 16-bit
 source-synchronous port. The core runs at 118 MHz, holds nine SRAMs and one coding lane, and is
 one flat level.
 
-![routed layout, run g1](runs/layout.png)
+![routed layout, run g4](runs/layout.png)
 
-**Status: not signed off.** The flow of this checkout is run g1: `make gds` from a clean clone
-of bc78984, whose flow inputs are those of every later commit, from synthesis through the global
-route stage, the guide session, the detailed route, the ECO stage on the route's extraction
-(`flow/scripts/eco_stage.tcl`) and a second detailed route, to fill and the sealed GDS; then the
-whole sign-off with `--record` on the configuration of f5267b8. It ends in **SIGNOFF FAIL**, with
-three checks failed (`runs/signoff_g1.txt`, `runs/r17_wide_spacing_g1.rst`):
+**Status: not signed off; SIGNOFF OPEN.** Release 1.4 is run g4, the layout of this checkout:
+`make gds` in a clean clone of 0a096ce, whose flow inputs are those of every later commit, with
+the stages up to the first detailed route taken from run g1's build (their inputs are those of
+bc78984, from which g1 was built in full), then the ECO stage on the first route's extraction
+(`flow/scripts/eco_stage.tcl`), the second detailed route, fill and the sealed GDS; then the
+whole sign-off with `--record` in that clone. It ends in **SIGNOFF OPEN** with 27 checks passed
+and none failed (`runs/signoff_g4.txt`, `runs/r18_eco_corners_g4.rst`). The one open item is
+the locked top-layer limit, which counts the ports' pins, the kit's TopMetal2 bond pads; its row
+in `signoff/pending` says why the limit misstates the requirements for a part with a pad ring,
+and no signal wire or via lies above Metal5 (`scripts/top_layer_check.py`). SIGNOFF PASS cannot
+be reached until the specification's owner corrects that limit, so `signoff run --release` was
+not run.
 
-- slack: setup misses by 0.045 ns at 3 of 15,488 endpoints, into the egress FIFO, in func and
-  MBIST at the slow corner;
-- electrical: two SRAM data pins are over the slew limit at the slow corner (0.621 and
-  0.603 ns, at most 0.595 ns);
-- antenna: one net, `net26005`, is over the ratio on Metal2 (214.65, at most 200).
-
-Hold is met in every mode and at every corner. DRC is clean, with the kit's wide-line spacing
-rules (M1.e, M1.f, M2.e to M5.f, TM2.bR) run by the project's own deck
-(`signoff/rules/wide_spacing.drc`) inside the sign-off, LVS is clean, and the top-layer limit
-is open as before (see [Open items](#open-items)). Run g1 is not a release. The last release is
-1.3, run f1, whose power grid breaks two kit rules (see [Known issues](#known-issues)). The RTL
-changed after the freeze at 55c296c for the reasons named in `doc/design_review.rst` and for the
-five faults of release 1.2 that `runs/r16_rtl_faults_f1.rst` lists. The floorplan is in
-`runs/floorplan.png`.
+Setup and hold are met in every mode and at every corner (setup +0.143 ns, hold +0.080 ns).
+DRC is clean, with the kit's wide-line spacing rules (M1.e, M1.f, M2.e to M5.f, TM2.bR) run by
+the project's own deck (`signoff/rules/wide_spacing.drc`) inside the sign-off, and LVS is
+clean. A flow from a clean checkout of 0a096ce was not run. The RTL changed after the freeze at
+55c296c for the reasons named in `doc/design_review.rst` and for the five faults of release 1.2
+that `runs/r16_rtl_faults_f1.rst` lists. The floorplan is in `runs/floorplan.png`.
 
 ## Known issues
 
@@ -44,39 +42,39 @@ did not show:
   run of more than 50.0 um, is 5.0 um', between the core ring's two TopMetal2 bars, 2.0 um
   apart, at (1322.40, 336.54) and (1322.40, 2309.46).
 
-The grid of this checkout has neither (run g1: 0 markers of either rule, and of the deck's other
-rules, on the sealed GDS), but run g1 fails the sign-off on the three checks above, so no
-release carries it yet.
+Release 1.4 (run g4) has neither: 0 markers of either rule, and of the deck's other rules, on
+its sealed GDS (`make wide-spacing`, and the sign-off's own deck), and replaces release 1.3.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the view set of run f1, built by `make views` from its final database (GDS with
+Release 1.4 is the view set of run g4, built by `make views` from its final database (GDS with
 seal ring and fill, LEF, Liberty at the slow, typical and fast corners, the netlist with and
 without supply pins, SPEF per corner, the SDC of each mode; `scripts/check_views.py` passes with
 218 port figures per corner within 0.10 ps), with the pad map of `doc/pad_map.rst` and the
 integration notes of `doc/integration.rst`. It is **not signed off**: the sign-off ends in
 SIGNOFF OPEN on the top-layer limit, and `signoff run --release` runs only on SIGNOFF PASS, so
-it was not run. Its power grid breaks the kit's rules M5.e and TM2.bR (see [Known
-issues](#known-issues)). Release 1.2 was run e8, whose RTL had the five faults that f1 fixes (a
-corrupt U-VLC field after a lone last quad of the initial line pair, an SPI frame cut by `rst_n`
-taken as a new one, a stale lane result after a `gate_en` write at LANES of 2 or more, a stale
-beat after a FIFO clear, and pulses on `test_mode` and `extest`), and whose func power was
-measured over a window wider than the sustained run. Release 1.1 was run e6 and release 1.0 run
-n7.
+it was not run. Release 1.3 was run f1, whose power grid breaks the kit's rules M5.e and TM2.bR
+(see [Known issues](#known-issues)). Release 1.2 was run e8, whose RTL had the five faults that
+f1 fixes (a corrupt U-VLC field after a lone last quad of the initial line pair, an SPI frame
+cut by `rst_n` taken as a new one, a stale lane result after a `gate_en` write at LANES of 2 or
+more, a stale beat after a FIFO clear, and pulses on `test_mode` and `extest`), and whose func
+power was measured over a window wider than the sustained run. Release 1.1 was run e6 and
+release 1.0 run n7.
 
 ## Targets and results
 
 Figures are at the slow corner in func mode with sign-off parasitics and 5% OCV unless a row
-says otherwise, and come from run g1 (commit bc78984, the flow of this checkout) unless another
-run is named. Records: `runs/r17_wide_spacing_g1.rst` (run g1), `runs/r16_rtl_faults_f1.rst`
+says otherwise, and come from run g4 (commit 0a096ce, the flow of this checkout, release 1.4)
+unless another run is named. Records: `runs/r18_eco_corners_g4.rst` (runs g2 to g4),
+`runs/r17_wide_spacing_g1.rst` (run g1), `runs/r16_rtl_faults_f1.rst`
 (run f1), `runs/r15_eco.rst` (runs e1 to e8), `runs/r14_closure_n4.rst` (n4 to n7),
 `runs/r11_closure_n1.rst` (n1, n3).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 118 MHz (8.474 ns) | **missed**: setup -0.045 ns at 3 of 15,488 endpoints (0.052 ns in all), from `u_core.u_egress.u_fifo.wr_bin[3]` into the egress FIFO, in func and MBIST at the slow corner; met in shift and capture and at the typical and fast corners; +0.226 ns at the smp_ready output | sign-off slack |
-| hold, every mode | no violation | met in every mode and corner, worst +0.072 ns (fast); output hold met (+0.080 ns) | sign-off slack |
-| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.362 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
+| core clock | 118 MHz (8.474 ns) | met in every mode and at every corner: worst setup +0.143 ns (func and MBIST, slow, `smp_data[5]` into `u_core.u_ingest.port_data[5]`), +0.207 ns in shift; +0.211 ns at the smp_ready output | sign-off slack |
+| hold, every mode | no violation | met in every mode and corner, worst +0.080 ns (fast, into an SRAM data input); output hold met (+0.100 ns) | sign-off slack |
+| sample port, smp_clk port skew | 4.0 / 4.5 ns budgets; 0.5 ns of the mean | budgets met; port skew 0.342 ns at the slow corner in func and MBIST, 0 of 50 registers over | sign-off slack and clocks |
 | block cycles, 64x64 | at most 2,200 | 1,596 | bench run workload |
 | ingest stalls in the sustained run | 0 | 0 | bench run workload |
 | cells | about 30,000, ceiling 60,000 | 51,893 logic cells (LANES = 1), buffers and ties aside | sign-off size |
@@ -84,15 +82,15 @@ run is named. Records: `runs/r17_wide_spacing_g1.rst` (run g1), `runs/r16_rtl_fa
 | core utilization | 52% | 52.36% at the floorplan | scripts/utilization.py |
 | bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.42% lines, 99.29% branches; 29 of 30 (one survivor that no input can show, see Open items), 20 of 20 | sign-off |
 | scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/965, 907/906; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
-| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge), MBIST (clean and with an injected fault) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF | make netlist-sims |
+| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF; the MBIST simulations (clean and with an injected fault) of g4 had not ended at this commit | make netlist-sims |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
-| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.873 ns slow, 1.286 ns fast; skew 0.435 ns slow, 0.230 ns fast | scripts/clock_report.py on sign-off SPEF |
-| hold buffers | under 10% of cell area | 3.12% | scripts/clock_report.py |
-| power and static IR drop | 1.6% at each workload's power | func 110.21 mW over the sustained window (first output beat to last input beat), drop 0.5175% VDD, 0.4411% VSS (maps `runs/img/g1_ir_*.png`); shift workload in SCAN_MODE 51.17 mW, drop 0.253% VDD, 0.197% VSS | sign-off power and ir; make shift-power |
-| global routing | no overflow | 0, and the guide session 0 | run g1 |
-| detailed routing | no marker | 0 router markers; **1 net over the antenna ratio**, `net26005` on Metal2 at `place26005/A`, 214.65 against 200; the kit's antenna deck in the stricter form finds no marker in an I/O cell, whose inputs the sign-off does not judge | sign-off routing and antenna; make antenna-deck |
+| clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.890 ns slow, 1.296 ns fast; skew 0.439 ns slow, 0.224 ns fast; clock-pin slew 122.92 ps at the typical corner (at most 150) | scripts/clock_report.py on sign-off SPEF; sign-off clocks |
+| hold buffers | under 10% of cell area | 3.14% | scripts/clock_report.py |
+| power and static IR drop | 1.6% at each workload's power | func 110.22 mW over the sustained window (first output beat to last input beat), drop 0.5168% VDD, 0.4409% VSS (maps `runs/img/g4_ir_*.png`); shift workload in SCAN_MODE 51.20 mW, drop 0.2524% VDD, 0.1972% VSS | sign-off power and ir; make shift-power |
+| global routing | no overflow | 0 (the stage, run g1), and the ECO's guide session 0 | runs g1, g4 |
+| detailed routing | no marker | 0 router markers, no open or short, no net over an antenna ratio; the kit's antenna deck in the stricter form finds no marker in an I/O cell, whose inputs the sign-off does not judge | sign-off routing and antenna; make antenna-deck |
 | signals on Metal1 to Metal5 | no signal above Metal5 | no wire or via; the ports' pins are the kit's TopMetal2 bond pads (see pending) | scripts/top_layer_check.py |
-| LVS, DRC | clean | LVS clean (431,236 instances, 71,928 nets, 68 ports); DRC clean, main and density decks and the project's deck of the kit's wide-line spacing rules, 0 markers (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off; make wide-spacing |
+| LVS, DRC | clean | LVS clean (430,927 instances, 71,968 nets, 68 ports); DRC clean, main and density decks and the project's deck of the kit's wide-line spacing rules, 0 markers (the kit's extra rules left out as at a release, clean on run m); 985 Pad.fR markers inside the kit's pad cells are not counted | sign-off; make wide-spacing |
 
 The design is one flat level, so flat timing across a hierarchy does not apply. The shift
 workload's power and drop come from `make shift-power`, which runs the sign-off's power and IR
@@ -143,29 +141,31 @@ sessions.
 ## Open items
 
 The sign-off's open item stands in `signoff/pending` with its figure, and each record under
-`runs/` says what was run and what was not. From run g1:
+`runs/` says what was run and what was not. From run g4:
 
-- Three checks fail (`runs/r17_wide_spacing_g1.rst`). Setup misses by 0.045 ns at 3 endpoints
-  of the egress FIFO in func and MBIST at the slow corner; on the worst path a `nor2b_1`
-  (`_199283_`) drives 106 fF with a 1.37 ns slew. The SRAM data pins
-  `u_core.u_sbuf.g_sram[2].u_sram.u_macro/A_DIN[3]` and
-  `u_core.u_stream.g_melvlc[1].u_sram.u_macro/A_DIN[11]` have slews of 0.621 and 0.603 ns at
-  the slow corner, against 0.595 ns. `net26005` is over the antenna ratio on Metal2 at the
-  input of `place26005` (214.65, at most 200): the ECO's route ran its three antenna rounds,
-  and four diodes stand on the net within 31 um of the gate. The ECO stage's report, on the
-  flow's own extraction, read +0.09 ns of setup. None of the three is repaired.
 - The locked top-layer limit counts the ports' pins, which are the kit's TopMetal2 bond pads;
   no signal wiring lies above Metal5 (`scripts/top_layer_check.py`).
 - Scan groups of 1,209 to 2,036 flip-flops against a 15% balance (D13), stated with its cause
   and test-time cost in the specification.
+- Run g4 took the stages up to the first detailed route, and the first route's databases that
+  the ECO reads, from run g1's build, because their inputs had not changed: among the flow's
+  files only `flow/scripts/eco_stage.tcl` differs between bc78984, from which g1 was built in
+  full, and 0a096ce. A `make gds` from a clean checkout of 0a096ce was not run.
+- The ECO times its edits on the first route and cannot see what the second route changes. In
+  run g2 an SRAM data input that the first route had held inside the repair's margin came out
+  at 0.709 ns against 0.5952; the ECO now sizes the drivers of SRAM inputs above half that
+  limit, and its report step reads the second route with the sign-off's scaling (g4: no pin
+  over a limit, setup +0.09 ns, no antenna violation). A net that the second route lengthens
+  beyond the margin elsewhere would show only in that report and at the sign-off.
 - The sign-off's antenna check does not judge the inputs of the I/O cells (`sg13g2_IOPadOut16mA`,
   and the bond pads), whose LEF has no gate area. `make antenna-deck` stands in for those
   nets: it runs the kit's KLayout antenna deck, in the stricter form that the sign-off's notes
-  give, on the sealed GDS, and `scripts/antenna_deck.py` fails on any marker in an I/O cell. On
-  run g1 it found 28 markers and none in an I/O cell: 12 at `place26005`, the gate that the
-  sign-off fails, and 16 at two SRAM pins (`u_core.u_sbuf.g_sram[0]` near (615, 1481) and
-  `u_core.u_stream.g_magsgn[1]` near (2036, 828)), whose nets the sign-off's antenna check
-  passes. The SRAM markers were not examined further.
+  give, on the sealed GDS, and `scripts/antenna_deck.py` fails on any marker in an I/O cell.
+  On run g4 it found 24 markers and none in an I/O cell or on a standard cell: all lie inside
+  three SRAM macros, two places each, on Metal4 to TopMetal2 (`u_core.u_sbuf.g_sram[0]` near
+  (611, 1820), `u_core.u_stream.g_magsgn[0]` near (1886, 832) and `u_core.u_stream.g_magsgn[1]`
+  near (2053, 833)). The sign-off's antenna check passes every net of g4. The SRAM markers were
+  not examined further.
 - One mutant of the sign-off's draw survives: `u_core.u_ingest.u_sync_stall.stage_1` without
   its reset. No input can show it, since the core domain leaves reset three `core_clk` edges
   after `rst_n` rises and `stage_1` samples the stall count, held at 0 by the port domain's
