@@ -445,7 +445,7 @@ Each Liberty model is written by ``write_timing_model`` in an OpenROAD session o
 Open items
 ----------
 
-The two items stand in ``signoff/pending``. The figures are those of run g4 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. The sign-off's DRC (with the project's deck of the kit's wide-line spacing rules), LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run g4, and the scan and TAP simulations on its netlist pass at the slow and fast corners; its MBIST simulations had not ended when these notes were written. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run g4. Its 24 markers all lie inside three SRAM macros, and were not examined further.
+The two items stand in ``signoff/pending``. The figures are those of run g4 with sign-off parasitics. Setup and hold are met in every mode and at every corner, output hold included, and the clock, electrical and antenna checks pass. The sign-off's DRC (with the project's deck of the kit's wide-line spacing rules), LVS, the testbench on the final netlist, equivalence, the clock-domain crossings, power and IR drop pass in run g4, and the scan, MBIST and TAP simulations on its netlist pass at the slow and fast corners. The sign-off's antenna check does not judge the I/O cells' inputs, whose LEF has no gate area; the kit's antenna deck (``make antenna-deck``) finds no marker in an I/O cell of run g4. Its 24 markers all lie inside three SRAM macros, and were not examined further.
 
 .. list-table::
    :header-rows: 1

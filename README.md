@@ -82,7 +82,7 @@ unless another run is named. Records: `runs/r18_eco_corners_g4.rst` (runs g2 to 
 | core utilization | 52% | 52.36% at the floorplan | scripts/utilization.py |
 | bench, coverage, mutants | every run; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, 7 more in the second build; 99.42% lines, 99.29% branches; 29 of 30 (one survivor that no input can show, see Open items), 20 of 20 | sign-off |
 | scan | 8 chains, 2 per group, groups within 15% | 8 chains of 605/604, 1,018/1,018, 965/965, 907/906; groups 1,209 to 2,036 flops (D13) | scripts/scan_shift_sim.py |
-| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF; the MBIST simulations (clean and with an injected fault) of g4 had not ended at this commit | make netlist-sims |
+| netlist simulations | scan, MBIST, TAP on the final netlist | scan (inputs 0.0 and 4.0 ns after the edge), MBIST (clean and with an injected fault) and TAP pass at the slow and fast corners with SDF from the sign-off SPEF | make netlist-sims |
 | no unknown control output after reset | four-state simulation | passes | scripts/xcheck_sim.py |
 | clock insertion, skew | 3.5 ns, 0.6 ns | insertion 2.890 ns slow, 1.296 ns fast; skew 0.439 ns slow, 0.224 ns fast; clock-pin slew 122.92 ps at the typical corner (at most 150) | scripts/clock_report.py on sign-off SPEF; sign-off clocks |
 | hold buffers | under 10% of cell area | 3.14% | scripts/clock_report.py |
