@@ -185,8 +185,8 @@ Also run on g4's database: ``make own-checks`` with the sign-off's SPEF (scan sh
 eight chains, 25,716 bits and no error; four-state simulation, no unknown sample on a control
 output; clock report as above; utilization 52.36%; top layer, no signal wire or via above
 Metal5; wide spacing, 0 markers), ``make -j3 netlist-sims`` with SDF from g4's sign-off SPEF
-(scan, with inputs 0.0 and 4.0 ns after the edge, TAP, and MBIST clean and with an injected
-fault in the fifth SRAM, which it flags alone, all pass at the slow and fast corners), ``make views RUN_NAME=g4`` (``scripts/check_views.py`` passed: 218 port figures per
+(scan, with inputs 0.0 and 4.0 ns after the edge, TAP, and MBIST clean and with a fault
+injected in SRAM 5, which fail bit 5 alone flags, all pass at the slow and fast corners), ``make views RUN_NAME=g4`` (``scripts/check_views.py`` passed: 218 port figures per
 corner, largest difference 0.10 ps, the GDS and LEF with one top cell and 68 pins), ``make
 port-table RUN_NAME=g4``, ``make pad-map`` (within ``make views``; only the run name in
 ``doc/pad_map.rst`` changed), ``make pictures``, ``make ir-maps`` (``runs/img/g4_ir_vdd.png``,
